@@ -68,3 +68,13 @@ max = 6
 [[goal]]
 figure = "bench_agc_loop_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"
+max = 5400000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 4.95
+max = 5.05

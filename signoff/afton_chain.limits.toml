@@ -35,3 +35,7 @@ name = "clk_histogram"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+[[goal]]
+figure = "die_area_um2"
+max = 935000
