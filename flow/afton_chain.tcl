@@ -8,8 +8,8 @@ set clock_gate_min_flops 4
 # FLOORPLAN
 set partition_utilization 0.52
 set strap_pitch 76.8                   ;# TopMetal1, 160 sites, shared with the top
+set chain_step_pitches 14.5            ;# one chain and one channel, so that the top comes out at 5 to 1
 set channel_width 20.0                 ;# between neighbouring chains at the top
-set target_die_height 870.0                ;# 14 strap pitches wide, so the top comes out under 5 to 1
 set core_margin_x 4.8
 set core_margin_y 3.78
 set sram_halo 4.0

@@ -15,19 +15,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 set_propagated_clock [all_clocks]
 
 # SRAM CLOCKS
-# The tree builder delays the SRAMs' own clock tree to the registers' latency. Their clock pins are kept ahead of the
-# registers instead, as the read budget assumes, because the SRAM's hold time at slow (0.77 ns) made its write data
-# miss hold by 0.126 ns with the two level (sign-off on a trial build).
-set sram_delays {}
-foreach inst [$block getInsts] {
-  if {[string match delaybuf_*_clk_histogram [$inst getName]]} {
-    lappend sram_delays [$inst getName]
-  }
-}
-puts "delay buffers taken off the SRAM clock tree: [llength $sram_delays]"
-if {[llength $sram_delays] > 0} {
-  remove_buffers {*}$sram_delays
-}
+# The tree builder's delay buffers on the SRAMs' own tree stay, so that the SRAM clock pins arrive level with the
+# histogram registers: the block's clk_smp skew counts every flop and SRAM. The SRAM's write hold at slow (0.77 ns)
+# is met by hold repair on the data side instead (runs/second_pass.rst).
 estimate_parasitics -placement
 
 # LEAF BALANCE
@@ -103,6 +93,19 @@ foreach clock {clk_histogram} {
       set buffer_name clock_leaf_[incr leaf_index]
       insert_buffer -buffer_cell $clock_pad_buffer -load_pins $loads -buffer_name $buffer_name \
         -net_name ${buffer_name}_net
+      # insert_buffer leaves the buffer at the old net's driver, from where it drove its loads over long wires at up
+      # to 0.535 ns of slew, so it is moved to the middle of its loads
+      set first [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]
+      set buffer [[[$first getNet] getFirstOutput] getInst]
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        lassign [[[sta::sta_to_db_pin [get_pins $load]] getInst] getLocation] load_x load_y
+        incr sum_x $load_x
+        incr sum_y $load_y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+      $buffer setPlacementStatus PLACED
       incr delayed
     }
     puts "$clock: $delayed groups delayed by a buffer"

@@ -25,21 +25,16 @@ set core_area [expr {$cell_area / $partition_utilization + $sram_area}]
 puts [format "cell area %.0f um2, SRAM area %.0f um2, core area at %.0f%% %.0f um2" $cell_area $sram_area [expr {100 * $partition_utilization}] $core_area]
 
 # OUTLINE
-# The width is a whole number of strap pitches less one channel, so that the four copies at the top stand on the strap
-# pitch with 20 um channels. The height then takes up the area to the nearest row.
+# One chain and one plain channel make 14.5 TopMetal1 strap pitches, so that every chain origin at the top lies on a
+# half pitch and four chains, three channels, the center and the band make a 5 to 1 outline (doc/plan.rst). The
+# height then takes up the area to the nearest row.
 set row_height 3.78
-set best {}
-for {set pitches 8} {$pitches <= 20} {incr pitches} {
-  set die_width [expr {$pitches * $strap_pitch - $channel_width}]
-  set core_width [expr {$die_width - 2 * $core_margin_x}]
-  set rows [expr {round($core_area / $core_width / $row_height)}]
-  set die_height [expr {$rows * $row_height + 2 * $core_margin_y}]
-  set miss [expr {abs($die_height - $target_die_height)}]
-  if {$best eq "" || $miss < [lindex $best 0]} {
-    set best [list $miss $die_width $rows]
-  }
+if {abs(2 * $chain_step_pitches - round(2 * $chain_step_pitches)) > 1e-6} {
+  utl::error FLW 11 "a chain step of $chain_step_pitches strap pitches is not a whole number of half pitches"
 }
-lassign $best miss die_width rows
+set die_width [expr {$chain_step_pitches * $strap_pitch - $channel_width}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set rows [expr {round($core_area / $core_width / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 initialize_floorplan -site CoreSite \

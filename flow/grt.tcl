@@ -49,8 +49,11 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
 
 # REPAIR ON ROUTED PARASITICS
+# Capacitance is repaired with a fifth in hand, because extraction read two table read-data pins at 74.3 and 68.2 fF
+# against their 64 fF where these estimates had met it (runs/third_top.rst).
+set cap_margin 20
 estimate_parasitics -global_routing
-repair_design -match_cell_footprint -max_wire_length $max_wire_length
+repair_design -match_cell_footprint -max_wire_length $max_wire_length -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
@@ -65,10 +68,18 @@ repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
 puts "rebuffer cells in series after repair: [llength [rebuffer_chain_cells]]"
 # Timing repair can leave a buffer over the fanout limit, so electrical repair runs once more.
-repair_design -match_cell_footprint -max_wire_length $max_wire_length
+repair_design -match_cell_footprint -max_wire_length $max_wire_length -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+
+# A second hold repair on the rerouted nets: the first one's buffers and the electrical repair move slews and loads,
+# and the chain's hold came out at -0.032 ns at fast without it in a trial (runs/second_pass.rst).
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold.rpt
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin $antenna_margin

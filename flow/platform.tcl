@@ -73,11 +73,14 @@ proc read_constraints {} {
   }
 }
 
+# Repair does not use sg13g2_buf_1: at 0.6 to 0.7 ns a stage at slow, its fan-out trees set the chain's last setup
+# miss (runs/second_pass.rst).
 proc load_checkpoint {stage corners} {
   read_timing $corners
   read_db $::env(BUILD_DIR)/$stage.odb
   read_constraints
   source $::platform_dir/setRC.tcl
+  set_dont_use sg13g2_buf_1
 }
 
 proc save_checkpoint {stage} {
