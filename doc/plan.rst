@@ -737,23 +737,65 @@ abort on ``rst_smp_n``                                 6 from the pin
 Floorplan
 ---------
 
+Outline as revised
+~~~~~~~~~~~~~~~~~~
+
+The outline must be a 5 to 1 strip of at most 5,400,000 um2, and the chain at
+most 935,000 um2. With the frozen RTL a chain holds 352,086 um2 of cells
+beside 230,082 um2 of SRAM, so at 52% partition utilization its core needs
+352,086 / 0.52 + 230,082 = 907,171 um2. The die's height and width follow from
+the chain's width ``w`` and height ``h``:
+
+===============================  ===========================================================  =============
+Quantity                         Derivation                                                   Figure
+===============================  ===========================================================  =============
+chain core                       352,086 / 0.52 + 230,082                                     907,171 um2
+chain die                        core width ``w - 9.6``, rows of 3.78 um, 3.78 um margins      1,093.60 x 842.94 um
+south band                       44 rows including the margin row                             166.32 um
+north strip                      two rows in the chains' 4 um halo and three rows of cells    18.90 um
+die height                       166.32 + 842.94 + 18.90 + 3.78                               1,031.94 um
+die width                        4.8 + 4 ``w`` + 2 x 20 + 711.20 + 4.8 (site-rounded)         5,135.52 um
+die area and ratio               5,135.52 x 1,031.94                                          5,299,549 um2, 4.976 to 1
+===============================  ===========================================================  =============
+
+The width is set by the chain's step, one chain and one 20 um channel, which
+must meet the TopMetal1 strap pitch of 76.8 um (160 sites), since the chains'
+straps are their supply pins and the top continues them. Solving ``4w + 760.8
+= 5 (907,171 / (w - 9.6) + 196.56)`` gives ``w`` of about 1,098 um, a step of
+14.55 pitches. With the strip, whole pitches give 4.67 to 1 (14 pitches) or
+5.26 to 1 (15), and neither lands within 4.95 to 5.05, so the chains step by 14.5 pitches
+(1,113.6 um). Chains 0 and 2 then stand on whole pitches and chains 1 and 3 on
+half pitches. The center is the narrowest width that holds a 596.48 um table with
+two 50 um side gaps and keeps ``u_chain2`` on the strap pitch, 47 x 38.4 -
+1,093.6 = 711.20 um, as before.
+
+- The band's grid is drawn in one region under each chain, split in the middle
+  of the channels, and each region takes its TopMetal1 offset from its own
+  chain's westmost supply pin. Every chain strap pin is met by a top strap of
+  its own net on the same track, which the grid stage checks and stops on.
+- The north strip is three rows of cells over both pairs of chains and their
+  channel, from the chains' halo to 3.78 um under the die edge. It stops at
+  the center, whose side gaps stay free. Its grid is drawn per chain like the
+  band's, with rails on Metal1 and TopMetal1 straps on the chain's tracks, and
+  each strip strap is joined to the chain's strap pin below it, so the strip is
+  fed through the chains' straps as well as from the chip grid above.
+- Every switching port gets its own buffer at the port. The 260 baseband
+  buffers stand in the strip over the chains' north pins, and the ADC and
+  other south buffers in the band's lowest rows under the chains' south pins.
+- The area ceiling leaves 100,451 um2 (1.9%), but the ratio binds first. At
+  this width the die may grow by at most 5.54 um (1,037.48 um at 4.95 to 1),
+  so the strip can take one more row and no more.
+- The chains' 4 um halo takes two rows above each chain and two below, so the
+  band holds 41 rows of cells under the chains and 43 elsewhere.
+
 Sizes from the first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first synthesis at full size gave 350,232 um2 of cells in a chain, scan
-flops included, beside 230,082 um2 of SRAM. At 52% partition utilization the
-core needs 350,232 / 0.52 + 230,082 = 903,605 um2. The chain's width is a whole
-number of TopMetal1 strap pitches (76.8 um, 160 sites) less one 20 um channel,
-and the height takes up the rest of the area to the nearest row. Fifteen
-pitches gave the chain 1,132.00 x 812.70 um and a die of 5.44 to 1, against
-the required 5 to 1, so the chain takes fourteen pitches. With the frozen RTL
-the cells take 352,086 um2, and the chain is 1,055.20 x 876.96 um (230 rows).
-The top steps the chains at 1,075.20 um, leaves a 711.20 um center between
-``u_chain1`` and ``u_chain2``, and stands them on a band of 166.32 um (44
-rows), which the net count at the busiest cut sets (372 nets at placement, 54%
-of the Metal3 and Metal5 tracks). The die is therefore 4,981.92 x 1,047.06 um
-(5,216,369 um2), a ratio of 4.76 to 1. The estimates below were
-made before these figures existed and are kept for the derivation.
+flops included, beside 230,082 um2 of SRAM. Fourteen whole pitches gave the
+chain 1,055.20 x 876.96 um and a die of 4,981.92 x 1,047.06 um (4.76 to 1),
+which the revision above replaces. The estimates below were made before these
+figures existed and are kept for the derivation.
 
 The die is a 5:1 strip with the chains in a row above a band that runs its
 whole width. The sizes here are the plan's estimates. They are fixed at RTL
@@ -867,10 +909,10 @@ The grid has three layers in every partition and in the top:
   vertical Metal4. The strap pitch (37.8 um) is shorter than the shortest
   supply pin segment (38.8 um, the lower ``VDD!`` pins of a table), so every
   segment is crossed by a strap of its own net.
-- TopMetal1 vertical straps at one pitch (75.6 um) across the whole block.
+- TopMetal1 vertical straps at one pitch (76.8 um) across the whole block.
   Each chain's TopMetal1 straps reach its edges and are its supply pins. The
-  chains stand on the strap pitch, and the top continues the straps on the
-  same tracks through the band and the center.
+  chains stand on whole or half pitches, and the top continues each chain's
+  straps on that chain's tracks through the band and the north strip.
 
 The block has no TopMetal2, which belongs to the chip grid. The chip's
 TopMetal2 straps run across the block and feed every TopMetal1 strap through

@@ -17,6 +17,7 @@ set core_margin 4.8
 set table_channel 60.48                ;# capture and write staging registers of both tables
 set macro_halo 4.0
 set apb_width 150.0                    ;# west end of the band that holds the APB slave
+set strip_rows 3                       ;# over the chains, for the baseband port buffers
 
 # PINS
 set pin_pitch_max 4.0

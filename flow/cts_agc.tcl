@@ -21,24 +21,16 @@ if {$apb_group eq "NULL"} {
 odb::dbGroup_destroy $apb_group
 odb::dbRegion_destroy [$block findRegion apb_west]
 
-# PARTITION PORT NETS
-# A net from a chain pin straight to a top port has no rows along it where it crosses the chains' edge to the north
-# ports, so a hold buffer there cannot be legalized (DPL-0036 at global route). These nets stay out of every repair.
-set partition_port_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$net getSigType] ne "SIGNAL"} {
-    continue
+# TAP REGIONS
+# The gates and sequencers are placed at their taps below, so the regions that held them there are dropped too.
+foreach index {0 1 2 3} {
+  set tap_group [$block findGroup tap_$index]
+  if {$tap_group eq "NULL"} {
+    utl::error FLW 99 "no tap_$index group from the floorplan"
   }
-  foreach iterm [$net getITerms] {
-    if {[lsearch -exact $hard_macros [[[$iterm getInst] getMaster] getName]] >= 0} {
-      lappend partition_port_nets [$net getName]
-      break
-    }
-  }
+  odb::dbGroup_destroy $tap_group
+  odb::dbRegion_destroy [$block findRegion tap_$index]
 }
-set_dont_touch [get_nets $partition_port_nets]
-puts "nets from a chain pin to a port kept out of repair: [llength $partition_port_nets]"
 
 # CHAIN LATENCY
 # The chains' registers see the tap, the gate and the chain's own tree, whose mean latency at each corner the chain

@@ -27,20 +27,26 @@ set chain_width [ord::dbu_to_microns [$chain_master getWidth]]
 set chain_height [ord::dbu_to_microns [$chain_master getHeight]]
 
 # OUTLINE
-# Every chain origin lies on the TopMetal1 strap pitch, which is a whole number of sites, so each copy's straps and
-# pins meet the top's tracks alike. One chain and one plain channel make a whole number of pitches, and the center is
-# the narrowest width that holds a table with its side gaps and keeps the next chain on the pitch.
+# Every chain origin lies on a half TopMetal1 strap pitch, so that four chains, three plain channels, the center and
+# the band come out at 5 to 1, and the band draws each chain's straps on that chain's own tracks. One chain and one
+# plain channel make a whole number of half pitches, and the center is the narrowest width that holds a table with
+# its side gaps and keeps the next chain on the half pitch.
+set half_pitch [expr {$strap_pitch / 2}]
 set step [expr {$chain_width + $channel_width}]
-if {abs($step / $strap_pitch - round($step / $strap_pitch)) > 1e-6} {
-  utl::error FLW 61 "chain width $chain_width plus a channel is not a whole number of strap pitches"
+if {abs($step / $half_pitch - round($step / $half_pitch)) > 1e-6} {
+  utl::error FLW 61 "chain width $chain_width plus a channel is not a whole number of half strap pitches"
 }
-set center_width [expr {ceil(($center_min_width + $chain_width) / $strap_pitch) * $strap_pitch - $chain_width}]
+set center_width [expr {ceil(($center_min_width + $chain_width) / $half_pitch) * $half_pitch - $chain_width}]
 set x0 $core_margin
 set chain_x [list $x0 [expr {$x0 + $step}] [expr {$x0 + $step + $chain_width + $center_width}] \
   [expr {$x0 + 2 * $step + $chain_width + $center_width}]]
+
+# The chains stand on the row boundary nearest the band height, so the band's rails end where the chains begin. The
+# north strip over them holds the baseband port buffers, above the row that the chains' halo takes.
 set core_y0 $row_height
-set rows [expr {int(ceil(($band_height + $chain_height - $core_y0) / $row_height))}]
-set core_y1 [expr {$core_y0 + $rows * $row_height}]
+set chain_y [expr {$core_y0 + round(($band_height - $core_y0) / $row_height) * $row_height}]
+set strip_y [expr {$chain_y + $chain_height + ceil($macro_halo / $row_height) * $row_height}]
+set core_y1 [expr {$strip_y + $strip_rows * $row_height}]
 set core_x1 [expr {$x0 + ceil(([lindex $chain_x 3] + $chain_width - $x0) / $site_width) * $site_width}]
 set die_width [expr {$core_x1 + $core_margin}]
 set die_height [expr {$core_y1 + $row_height}]
@@ -50,6 +56,11 @@ initialize_floorplan -site CoreSite \
 puts [format "die %.2f x %.2f um (%.2f to 1), center %.2f um, band %.2f um" $die_width $die_height \
   [expr {$die_width / $die_height}] $center_width $band_height]
 
+set row_orientations [dict create]
+foreach row [$block getRows] {
+  dict set row_orientations [[$row getBBox] yMin] [$row getOrient]
+}
+
 # TRACKS
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
@@ -58,8 +69,6 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 
 # CHAINS
-# The chains stand on the row boundary nearest the band height, so the band's rails end where the chains begin.
-set chain_y [expr {$core_y0 + round(($band_height - $core_y0) / $row_height) * $row_height}]
 foreach name $chains x $chain_x {
   place_macro -macro_name $name -location [list $x $chain_y] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
@@ -115,6 +124,33 @@ foreach row [$block getRows] {
   }
 }
 
+# NORTH STRIP
+# The strip's rows run over both pairs of chains and their channel, and stop at the center, whose side gaps stay
+# free.
+set center_x1 [lindex $chain_x 2]
+set site [[lindex [$block getRows] 0] getSite]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [ord::microns_to_dbu $strip_y] \
+    && ([$box xMin] < [ord::microns_to_dbu $center_x0] || [$box xMax] > [ord::microns_to_dbu $center_x1])} {
+    odb::dbRow_destroy $row
+  }
+}
+set orientations [dict filter $row_orientations script {y orientation} {expr {$y >= [ord::microns_to_dbu $strip_y]}}]
+if {[dict size $orientations] != $strip_rows} {
+  utl::error FLW 64 "expected $strip_rows strip rows over the chains, found [dict size $orientations]"
+}
+set strip_index 0
+dict for {y orientation} $orientations {
+  foreach span [list [list $core_margin $center_x0] [list $center_x1 $core_x1]] {
+    lassign $span west east
+    set sites [expr {int(round(($east - $west) / $site_width))}]
+    odb::dbRow_create $block STRIP_ROW_[incr strip_index] $site [ord::microns_to_dbu $west] $y $orientation \
+      HORIZONTAL $sites [ord::microns_to_dbu $site_width]
+  }
+}
+puts [format "north strip: %d rows from %.2f um over the chains" $strip_rows $strip_y]
+
 # APB REGION
 # The pclk registers are held at the west end beside their pins and the pclk root. Left free, the placer can draw
 # them towards the access port by their read data, and the pclk mux then drives its tree over 1.4 mm.
@@ -145,5 +181,47 @@ if {$apb_cells == 0} {
   utl::error FLW 63 "no register on the pclk root"
 }
 puts [format "%d pclk registers and gates held within %.1f um of the west edge" $apb_cells $apb_width]
+
+# TAP REGIONS
+# Each chain's two regional gates and its sequencer are held under the chain's clock pins through placement. Left
+# free, the placer drew the sequencer of u_chain3 2.5 mm west towards the register block, and the tree stage, which
+# moves the sequencer to its tap, left there the logic that the register block also drives (-1.937 ns at both enable
+# registers after the tree).
+set tap_half_width 60.0
+set tap_rows 8
+set band_free_top [expr {$chain_y - ceil($macro_halo / $row_height) * $row_height}]
+foreach index {0 1 2 3} {
+  set chain [$block findInst u_chain$index]
+  set sum 0
+  foreach pin {clk_canceller clk_histogram} {
+    lassign [[$chain findITerm $pin] getAvgXY] ok x y
+    if {!$ok} {
+      utl::error FLW 65 "u_chain$index/$pin has no shape"
+    }
+    incr sum $x
+  }
+  set tap [ord::dbu_to_microns [expr {$sum / 2}]]
+  set region [odb::dbRegion_create $block tap_$index]
+  odb::dbBox_create $region [ord::microns_to_dbu [expr {$tap - $tap_half_width}]] \
+    [ord::microns_to_dbu [expr {$band_free_top - $tap_rows * $row_height}]] \
+    [ord::microns_to_dbu [expr {$tap + $tap_half_width}]] [ord::microns_to_dbu $band_free_top]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region tap_$index]
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach prefix [list "g_sequencer\[$index\]." "u_gate_canceller$index." "u_gate_histogram$index."] {
+      if {[string first $prefix $name] == 0} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    utl::error FLW 66 "no gate or sequencer cell for u_chain$index"
+  }
+  puts [format "tap %d at %.2f um: %d gate and sequencer cells held within %.1f um" $index $tap $members $tap_half_width]
+}
 
 save_checkpoint floorplan

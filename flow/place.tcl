@@ -10,27 +10,9 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # PORT BUFFERS
-# Every port that switches gets a buffer of its own, so that a long band wire is driven by a cell and not by a
-# partition pin or the outside driver. Ports wired straight to a partition pin are left out: the partition buffers
-# its own pins, and the baseband ports stand above the partitions, where there are no rows.
-set partition_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend partition_nets [$net getName]
-      break
-    }
-  }
-}
-if {[llength $partition_nets] > 0} {
-  set_dont_touch [get_nets $partition_nets]
-}
+# Every port that switches gets a buffer of its own, placed by the port: the baseband buffers in the north strip over
+# the chains, the ADC buffers in the band under the chains' south pins.
 buffer_ports -inputs -outputs
-if {[llength $partition_nets] > 0} {
-  unset_dont_touch [get_nets $partition_nets]
-}
-puts "port buffers left out on [llength $partition_nets] nets wired to a partition pin"
 detailed_placement
 
 # ELECTRICAL REPAIR
