@@ -16,11 +16,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# SCAN MODE AND ENABLE
+# SCAN MODE
 # both clock roots take scan_clk
 set_case_analysis 1 [get_ports scan_mode]
-# scan shift on, every clock gate open
-set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -35,6 +33,13 @@ set_input_delay {*}$shift_clock -max 10.0 [get_ports scan_in*]
 set_input_delay {*}$shift_clock -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$shift_clock -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$shift_clock -min 0.0 [get_ports scan_out*]
+
+# Scan enable
+# scan_en is timed against scan_clk rather than held at 1, because its edges into and out of shift must meet setup
+# and hold at every scan flop and clock gate. The flop's D checks carry no SCE condition, so the D paths are timed
+# here either way. The tester drives scan_en with the scan_in timing and gives it the same 10 ns.
+set_input_delay {*}$shift_clock -max 10.0 [get_ports scan_en]
+set_input_delay {*}$shift_clock -min 0.0 [get_ports scan_en]
 
 # Functional ports
 # Their flops shift here, so the functional budgets are kept in ns against scan_clk.

@@ -17,8 +17,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # SCAN ENABLE
-# The flow sets ::scan_enable_free during repair so that scan_en itself is timed and buffered, which neither
-# sign-off mode does.
+# The flow sets ::scan_enable_free during repair so that scan_en itself is timed and buffered. Sign-off times it in
+# the shift mode.
 set scan_enable_free [expr {[info exists ::scan_enable_free] && $::scan_enable_free}]
 if {!$scan_enable_free} {
   # scan shift off, so every clock gate follows its enable

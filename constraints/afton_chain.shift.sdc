@@ -17,10 +17,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# SCAN ENABLE
-# scan shift on, every clock gate open
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
@@ -37,6 +33,12 @@ set_input_delay {*}$canceller -max 15.0 [get_ports scan_in*]
 set_input_delay {*}$canceller -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$canceller -max 15.0 [get_ports scan_out*]
 set_output_delay {*}$canceller -min 0.0 [get_ports scan_out*]
+
+# Scan enable
+# scan_en is timed rather than held at 1, because its edges into and out of shift must meet setup and hold at every
+# scan flop and clock gate. It crosses the same 4 mm of the top as the scan data and gets the same 15 ns.
+set_input_delay {*}$canceller -max 15.0 [get_ports scan_en]
+set_input_delay {*}$canceller -min 0.0 [get_ports scan_en]
 
 # Functional ports
 # Their flops shift here, so the functional budgets are kept in ns against the slower clock.

@@ -3,6 +3,8 @@ source $::env(FLOW_DIR)/platform.tcl
 set_thread_count $::env(THREADS)
 set corner $::env(CORNER)
 set ::clock_tree_built 1
+# scan_en is left free so that the view carries its setup and hold arcs, which the top's shift mode times.
+set ::scan_enable_free 1
 load_checkpoint final [list $corner]
 read_spef $::env(BUILD_DIR)/final.spef
 

@@ -43,8 +43,9 @@ from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 
 # PORT BUDGETS
-# The scan ports are timed in both modes because the scan flops' data pins are. In shift, every functional port
-# keeps its functional budget in ns against scan_clk.
+# The scan ports are timed in both modes because the scan flops' data pins are. scan_en is held at 0 in func and
+# timed in shift with the scan_in budget. In shift, every functional port keeps its functional budget in ns against
+# scan_clk.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
@@ -52,7 +53,7 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*", "scan_out*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
@@ -90,6 +91,18 @@ scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
 reason = "asynchronous pin, synchronized by u_apb_reset_sync before it is distributed as a synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n"]
+modes = ["shift"]
+reason = "asynchronous pin into u_smp_reset_sync, which runs on scan_clk in scan mode and is reached through its D path once scan_en falls for capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["shift"]
+reason = "asynchronous pin into u_apb_reset_sync, which runs on scan_clk in scan mode and is reached through its D path once scan_en falls for capture"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -63,7 +63,7 @@ name = ["power*", "clip", "hist_count*", "hist_saturated"]
 output_ns = [0.0, 4.5]
 
 [[timing.port]]
-name = "scan_in*"
+name = ["scan_in*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 15.0]
 
