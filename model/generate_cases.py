@@ -6,7 +6,7 @@ import numpy as np
 
 from afton_model import (
     CHAINS, HARMONICS, Chain, ChainConfig, DecisionConfig, GainDecision, ReferenceBank,
-    histogram_bin, pack_lanes, pack_reference, pack_samples, sat,
+    histogram_bin, is_clipping, pack_lanes, pack_reference, pack_samples, sat,
     unpack_outputs, REFERENCE_WIDTH, SAMPLE_WIDTH,
 )
 
@@ -169,6 +169,58 @@ def hist_patterns(folder):
     used = sum(1 for word in expected if word)
     print(f"hist_patterns: {len(inputs)} samples, {used} bins hit, "
           f"largest sum {max(word & 0x3FFFF for word in expected)}")
+
+
+def hist_saturation(folder):
+    """Saturation of every bank, alone and with all four lanes on one bin.
+
+    The input is a list of periods, each repeated for a segment of samples
+    from its first word. In the first period of 64 words lane L sits in bin
+    150 + 10L except in word 63, where it moves to the bin of lane L + 1, so
+    each of the four bins has one lane near 65535 and the previous lane low.
+    The first segment takes every lane to 65534 in its own bin, the next ones
+    to 65535 and past it. The second period is one word with all four lanes
+    in bin 210, which takes the lane sum to 4 x 65535.
+
+    hist_saturation_input.hex: 65 ADC words of 48 bits, the two periods.
+    hist_saturation_config.hex: one segment a line, 64 bits: first word in
+    63:48, period length in 47:32, samples in 31:0.
+    hist_saturation_expected.hex: one readout a line after each segment, 48
+    bits: segment in 47:40, bin in 39:32, HIST_BIN word in 31:0. The last
+    segment lists all 256 bins. Only the input words are counted, so the
+    bench adds its own zero samples to bin 0 itself.
+    """
+    own_bins = [150, 160, 170, 180]
+    common_bin = 210
+    checked = own_bins + [140, common_bin, 255]
+
+    def sample(bin_index):
+        return [s for s in samples_for_bin(bin_index) if not is_clipping([s])][0]
+
+    words = []
+    for slot in range(64):
+        words.append([sample(own_bins[(lane + (slot == 63)) % 4]) for lane in range(4)])
+    words.append([sample(common_bin)] * 4)
+    segments = [(0, 64, 66574), (0, 64, 1), (0, 64, 3), (0, 64, 64), (64, 1, 65535), (64, 1, 2)]
+
+    chain = Chain()
+    expected = []
+    for index, (first, period, count) in enumerate(segments):
+        for position in range(count):
+            chain.step(words[first + position % period], [ZERO_SAMPLES] * HARMONICS, 1)
+        for _ in range(4):
+            chain.step(ZERO_SAMPLES, [ZERO_SAMPLES] * HARMONICS, 0)
+        bins = range(256) if index == len(segments) - 1 else checked
+        for bin_index in bins:
+            expected.append((index << 40) | (bin_index << 32) | chain.readout_word(bin_index))
+
+    write_hex(os.path.join(folder, "hist_saturation_input.hex"), [pack_samples(s) for s in words], 12)
+    write_hex(os.path.join(folder, "hist_saturation_config.hex"),
+              [(first << 48) | (period << 32) | count for first, period, count in segments], 16)
+    write_hex(os.path.join(folder, "hist_saturation_expected.hex"), expected, 12)
+    flagged = sum(1 for word in expected if (word >> 31) & 1)
+    print(f"hist_saturation: {sum(count for _, _, count in segments)} samples in {len(segments)} segments, "
+          f"{len(expected)} readouts, {flagged} with the flag")
 
 
 class DecisionScript:
@@ -378,6 +430,7 @@ def main():
     os.makedirs(folder, exist_ok=True)
     lms_fs4(folder)
     hist_patterns(folder)
+    hist_saturation(folder)
     agc_decision(folder)
     nco_rotation(folder)
 

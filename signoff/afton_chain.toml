@@ -88,3 +88,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched into two chains after global placement"
+
+# BENCHES
+# The top's register block samples hist_count only once its readout has refilled the pipeline, so the readout rules
+# at the chain's pins are tested by the chain's own bench, which drives those pins directly.
+[[extra_bench]]
+top = "afton_chain_tb"
+files = ["tb/afton_tb_pkg.sv", "tb/afton_chain_tb.sv"]
+plusargs = ["+test=readout"]

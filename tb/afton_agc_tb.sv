@@ -1788,6 +1788,49 @@ module afton_agc_tb;
         stop_chains(4'hF);
       end
       scoreboard_report("agc");
+      step_up_rule();
+      window_sweep();
+    endtask
+
+    // A step up needs every running chain below the low threshold, and a
+    // stopped chain never holds it back
+    task step_up_rule();
+      int steps;
+      scoreboard_stop();
+      configure_agc(300, 3000, 0, 63, 16);
+      for (int k = 0; k < CHAINS; k++) begin
+        apb_write(REG_AGC_CODE, 32'd20);
+        set_wanted(4'hF, 0.0, 2.0);
+        set_wanted(4'(1 << k), 8.0, 1.0);
+        steps = decision.steps_up;
+        start_chains(4'hF);
+        wait_cycles(600);
+        if (decision.steps_up != steps) fail($sformatf("chain %0d above the low threshold, %0d steps up", k, decision.steps_up - steps));
+        stop_chains(4'(1 << k));
+        wait_cycles(400);
+        if (decision.steps_up == steps) fail($sformatf("no step up with chain %0d stopped and the others below the low threshold", k));
+        stop_chains(4'hF);
+      end
+    endtask
+
+    // Every window exponent on every chain, each result against the bench's
+    // window model. Exponents below 6 act as 6 and above 10 as 10.
+    task window_sweep();
+      int exponent;
+      configure_agc(0, 16'h3FFF, 0, 63, 16);
+      set_stimulus(4'hF, STIM_NOISE);
+      set_wanted(4'hF, 0.0, 5.0);
+      for (int round = 0; round < 16; round++) begin
+        for (int k = 0; k < CHAINS; k++) begin
+          exponent = (round + 5 * k) % 16;
+          configure_chain(k, chain_gain[k], chain_mu[k], exponent);
+        end
+        start_chains(4'hF);
+        wait_cycles(1100);
+        stop_chains(4'hF);
+        check_power_registers();
+      end
+      note("window sweep: exponents 0 to 15 on every chain, CHAIN_POWER read after each round");
     endtask
 
     // The bench's rules against the decision table of the model
@@ -1950,11 +1993,86 @@ module afton_agc_tb;
       end
     endtask
 
+    // Saturation of every bank against the model's case, on all four chains
+    task saturation_case();
+      logic [99:0] words [$];
+      logic [99:0] segments [$];
+      logic [99:0] readouts [$];
+      logic [31:0] data;
+      logic [31:0] expected;
+      longint counted;
+      int first;
+      int period;
+      int samples;
+      int bin;
+      int line;
+      int waited;
+      bit pending;
+
+      if (read_case("hist_saturation_input.hex", words, 256) <= 0 ||
+          read_case("hist_saturation_config.hex", segments, 16) <= 0 ||
+          read_case("hist_saturation_expected.hex", readouts, 4096) <= 0) begin
+        fail("tests/cases/hist_saturation_input.hex, _config.hex or _expected.hex missing");
+        return;
+      end
+      clear_histograms(4'hF);
+      counted = 0;
+      line = 0;
+      foreach (segments[segment]) begin
+        first = int'(segments[segment][63:48]);
+        period = int'(segments[segment][47:32]);
+        samples = int'(segments[segment][31:0]);
+        for (int k = 0; k < CHAINS; k++) begin
+          stimulus_mode[k] = STIM_ZERO;
+          case_words[k].delete();
+          expected_words[k].delete();
+          for (int i = 0; i < samples; i++) begin
+            case_words[k].push_back(words[first + i % period]);
+          end
+          case_armed[k] = 1'b1;
+        end
+        start_chains(4'hF);
+        waited = 0;
+        do begin
+          @(posedge clk_smp);
+          pending = 1'b0;
+          for (int k = 0; k < CHAINS; k++) begin
+            if (case_armed[k] || stimulus_queue[k].size() > 0) pending = 1'b1;
+          end
+          waited++;
+        end while (pending && waited < samples + 100);
+        if (pending) fail($sformatf("saturation segment %0d: case words still queued after %0d cycles", segment, waited));
+        wait_cycles(4);
+        stop_chains(4'hF);
+        counted += samples;
+
+        // Readouts that the model lists after this segment
+        while (line < readouts.size() && int'(readouts[line][47:40]) == segment) begin
+          bin = int'(readouts[line][39:32]);
+          for (int k = 0; k < CHAINS; k++) begin
+            expected = readouts[line][31:0];
+
+            // Zero samples around the case fall in bin 0
+            if (bin == 0) expected[17:0] = expected[17:0] + 18'(4 * (valid_words[k] - counted));
+            apb_read(hist_bin_address(k, bin), data);
+            if (data !== expected) begin
+              fail($sformatf("saturation segment %0d: HIST_BIN%0d[%0d] %h, model %h", segment, k, bin, data, expected));
+            end
+          end
+          line++;
+        end
+      end
+      note($sformatf("saturation: %0d samples in %0d segments, %0d readouts per chain against the model",
+                     counted, segments.size(), line));
+      for (int k = 0; k < CHAINS; k++) begin
+        check_histogram_bin(k, int'(readouts[0][39:32]), 1'b1);
+      end
+    endtask
+
     task test_histogram();
       logic [99:0] input_words [$];
       logic [99:0] expected_counts [$];
       logic [31:0] data;
-      int bin_a;
       logic [3:0] others;
 
       clear_histograms(4'hF);
@@ -2012,29 +2130,7 @@ module afton_agc_tb;
         end
       end
 
-      // Saturation on chain 0, lane 2 on one bin past 65535 and the other lanes low on it
-      clear_histograms(4'hF);
-      bin_a = 150;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (lane == 2) set_pattern(0, lane, '{bin_a});
-        else set_pattern(0, lane, '{1, 1, bin_a});
-      end
-      arm_pattern(4'b0001, 65534);
-      start_chains(4'b0001);
-      wait_cycles(65534 + 40);
-      stop_chains(4'b0001);
-      check_histogram_bin(0, bin_a, 1'b1);
-      check_histogram_bin(0, 1, 1'b1);
-      check_histogram_bin(0, 0);
-      for (int extra = 1; extra <= 3; extra += 2) begin
-        arm_pattern(4'b0001, extra);
-        start_chains(4'b0001);
-        wait_cycles(20);
-        stop_chains(4'b0001);
-        check_histogram_bin(0, bin_a, 1'b1);
-        check_histogram_bin(0, 1);
-        check_histogram_bin(0, 0);
-      end
+      saturation_case();
 
       // Readout and clear refused while running
       set_stimulus(4'hF, STIM_NOISE);

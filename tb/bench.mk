@@ -9,7 +9,7 @@ BENCH_MODELS = $(BENCH_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
                $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(BENCH_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build bench-chain
 
 bench-build: $(BENCH_BUILD)/bench
 
@@ -47,5 +47,32 @@ bench: $(BENCH_BUILD)/bench
 	    failed=1; \
 	  fi; \
 	  grep '^FIGURE' $(BENCH_BUILD)/$$run.log | sed 's/^/             /'; \
+	done; \
+	exit $$failed
+
+# CHAIN BENCH
+# The chain's own bench drives its pins directly, for the readout rules that
+# the top's register block cannot show.
+CHAIN_BENCH_RUNS ?= readout
+CHAIN_BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/afton_chain.json"))["files"]))')
+CHAIN_BENCH_TB = tb/afton_tb_pkg.sv tb/afton_chain_tb.sv
+
+$(BENCH_BUILD)/chain_bench: $(CHAIN_BENCH_TB) $(CHAIN_BENCH_RTL) designs/afton_chain.json
+	mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL \
+	  --top-module afton_chain_tb --Mdir $(BENCH_BUILD)/chain_obj -o ../chain_bench \
+	  $(CHAIN_BENCH_RTL) $(BENCH_MODELS) $(CHAIN_BENCH_TB)
+
+bench-chain: $(BENCH_BUILD)/chain_bench
+	@failed=0; \
+	for run in $(CHAIN_BENCH_RUNS); do \
+	  $(BENCH_BUILD)/chain_bench +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/chain_$$run.log 2>&1; \
+	  last=$$(grep -v '^- ' $(BENCH_BUILD)/chain_$$run.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/chain_$$run.log; then \
+	    printf 'chain %-12s PASS\n' $$run; \
+	  else \
+	    printf 'chain %-12s FAIL  %s\n' $$run "$$(grep -m 1 'BENCH FAIL' $(BENCH_BUILD)/chain_$$run.log)"; \
+	    failed=1; \
+	  fi; \
 	done; \
 	exit $$failed

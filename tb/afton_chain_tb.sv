@@ -1,0 +1,275 @@
+`timescale 1ns / 1ps
+
+module afton_chain_tb;
+
+  import afton_pkg::*;
+  import afton_tb_pkg::*;
+
+  localparam int READOUT_EDGES = 6;         // hist_read captured to hist_count valid, at most
+  localparam int DRAIN_EDGES = 12;          // last running sample to its count in the SRAM, with margin
+  localparam int HOLD_CYCLES = 24;
+
+  // RUN SETTINGS
+  string test_name = "readout";
+  real period_ns = 7.326;
+
+  // PORTS
+  logic clock = 1'b0;
+  logic rst_n = 1'b0;
+  logic run = 1'b0;
+  logic window_restart = 1'b0;
+  logic [GAIN_WIDTH-1:0] gain = 8'd32;
+  logic [MU_WIDTH-1:0] mu = 3'd4;
+  logic [3:0] window_log2 = 4'd6;
+  logic [BROADCAST_WIDTH-1:0] reference = '0;
+  logic [ADC_WIDTH-1:0] adc_data = '0;
+  logic [BIN_WIDTH-1:0] hist_address = '0;
+  logic hist_clear = 1'b0;
+  logic hist_read = 1'b0;
+  wire [BASEBAND_WIDTH-1:0] bb_data;
+  wire bb_valid;
+  wire [POWER_WIDTH-1:0] power;
+  wire power_strobe;
+  wire clip;
+  wire [SUM_WIDTH-1:0] hist_count;
+  wire hist_saturated;
+  wire [1:0] scan_out;
+
+  // Both chain clocks come from one tap through two gates side by side, so the
+  // bench gives them one clock.
+  afton_chain dut (
+    .clk_canceller (clock),
+    .clk_histogram (clock),
+    .rst_n         (rst_n),
+    .run           (run),
+    .window_restart(window_restart),
+    .gain          (gain),
+    .mu            (mu),
+    .window_log2   (window_log2),
+    .reference     (reference),
+    .adc_data      (adc_data),
+    .bb_data       (bb_data),
+    .bb_valid      (bb_valid),
+    .power         (power),
+    .power_strobe  (power_strobe),
+    .clip          (clip),
+    .hist_address  (hist_address),
+    .hist_clear    (hist_clear),
+    .hist_read     (hist_read),
+    .hist_count    (hist_count),
+    .hist_saturated(hist_saturated),
+    .scan_en       (1'b0),
+    .scan_in       (2'b00),
+    .scan_out      (scan_out)
+  );
+
+  // BENCH STATE
+  int failures = 0;
+  longint edges = 0;
+  int counts [LANES][256];
+
+  // REPORTING
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL %0t edge %0d: %s", $realtime, edges, message);
+    if (failures >= 20) begin
+      $display("BENCH FAIL %0d checks failed in %s, run stopped", failures, test_name);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("bench %0t edge %0d: %s", $realtime, edges, message);
+  endfunction
+
+  // CLOCK AND WATCHDOG
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    fork
+      forever #(period_ns / 2.0) clock = ~clock;
+      begin
+        #(200_000.0);
+        fail("watchdog: run did not finish");
+        $finish;
+      end
+    join_none
+  end
+
+  always @(posedge clock) begin
+    edges <= edges + 1;
+  end
+
+  // SAMPLES
+  // First sample of each bin without a full-scale part
+  function automatic logic [11:0] bin_word(int bin);
+    for (int i = -31; i < 31; i++) begin
+      for (int q = -31; q < 31; q++) begin
+        if (((i * i + q * q) >>> 3) == bin) return lane_word(i, q);
+      end
+    end
+    fail($sformatf("no sample for bin %0d", bin));
+    return '0;
+  endfunction
+
+  function automatic int model_sum(int bin);
+    int total;
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      total += counts[lane][bin];
+    end
+    return total;
+  endfunction
+
+  // Inputs change at the falling edge, so each call covers one capture edge
+  task automatic next_edge();
+    @(negedge clock);
+  endtask
+
+  // Running samples with lane L in lane_bins[L]
+  task automatic collect(int lane_bins [LANES], int samples);
+    for (int n = 0; n < samples; n++) begin
+      next_edge();
+      run = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        adc_data[12 * lane +: 12] = bin_word(lane_bins[lane]);
+        counts[lane][lane_bins[lane]]++;
+      end
+    end
+    next_edge();
+    run = 1'b0;
+    adc_data = '0;
+  endtask
+
+  task automatic clear_all();
+    for (int bin = 0; bin < 256; bin++) begin
+      next_edge();
+      hist_clear = 1'b1;
+      hist_address = 8'(bin);
+      for (int lane = 0; lane < LANES; lane++) begin
+        counts[lane][bin] = 0;
+      end
+    end
+    next_edge();
+    hist_clear = 1'b0;
+    repeat (4) next_edge();
+  endtask
+
+  // CHECKS
+  task automatic expect_count(int expected, string what);
+    if (hist_count !== SUM_WIDTH'(expected) || hist_saturated !== 1'b0) begin
+      fail($sformatf("%s: hist_count %0d, saturated %b, expected %0d", what, hist_count, hist_saturated, expected));
+    end
+  endtask
+
+  // Request captured at the next edge, result checked from READOUT_EDGES later
+  task automatic readout(int bin);
+    next_edge();
+    hist_address = 8'(bin);
+    hist_read = 1'b1;
+    repeat (READOUT_EDGES + 1) next_edge();
+    for (int n = 0; n < 8; n++) begin
+      expect_count(model_sum(bin), $sformatf("readout of bin %0d", bin));
+      next_edge();
+    end
+  endtask
+
+  // hist_count changes only through a captured hist_read
+  task automatic expect_hold(int cycles, string what);
+    logic [SUM_WIDTH-1:0] held;
+    logic held_flag;
+    held = hist_count;
+    held_flag = hist_saturated;
+    for (int n = 0; n < cycles; n++) begin
+      next_edge();
+      if (hist_count !== held || hist_saturated !== held_flag) begin
+        fail($sformatf("%s: hist_count moved from %0d to %0d without a readout", what, held, hist_count));
+        break;
+      end
+    end
+  endtask
+
+  // TESTS
+  task automatic test_readout();
+    int lane_bins [LANES];
+
+    // Known counts after a clear
+    rst_n = 1'b0;
+    repeat (8) next_edge();
+    rst_n = 1'b1;
+    repeat (2) next_edge();
+    clear_all();
+    lane_bins = '{20, 20, 20, 20};
+    collect(lane_bins, 40);
+    lane_bins = '{40, 40, 41, 41};
+    collect(lane_bins, 24);
+    repeat (DRAIN_EDGES) next_edge();
+    readout(20);
+
+    // A readout stays valid while a collection in other lane_bins holds port A
+    note("readout held through a collection");
+    fork
+      begin
+        lane_bins = '{60, 61, 62, 63};
+        collect(lane_bins, 50);
+        repeat (DRAIN_EDGES) next_edge();
+      end
+      begin
+        for (int n = 0; n < 50 + DRAIN_EDGES; n++) begin
+          next_edge();
+          expect_count(model_sum(20), "readout of bin 20 during collection");
+        end
+      end
+    join
+    readout(20);
+
+    // Without hist_read the count holds, whatever the address
+    note("hist_count held without hist_read");
+    next_edge();
+    hist_read = 1'b0;
+    repeat (3) next_edge();
+    hist_address = 8'd40;
+    expect_hold(HOLD_CYCLES, "hist_read low, hist_address 40");
+    hist_address = 8'd61;
+    expect_hold(HOLD_CYCLES, "hist_read low, hist_address 61");
+    expect_count(model_sum(20), "after the address changes");
+    readout(61);
+    readout(40);
+
+    // A reset captured at one edge of a readout leaves no result behind it
+    note("one-edge reset during a readout");
+    readout(41);
+    next_edge();
+    rst_n = 1'b0;
+    hist_read = 1'b0;
+    next_edge();
+    rst_n = 1'b1;
+    next_edge();
+    expect_hold(HOLD_CYCLES, "after a one-edge rst_n with hist_read low");
+
+    // SRAM contents survive the reset
+    readout(41);
+    readout(20);
+    next_edge();
+    hist_read = 1'b0;
+    repeat (4) next_edge();
+  endtask
+
+  initial begin
+    #0;
+    note($sformatf("test %s, clock %0.3f ns", test_name, period_ns));
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bin = 0; bin < 256; bin++) begin
+        counts[lane][bin] = 0;
+      end
+    end
+    case (test_name)
+      "readout": test_readout();
+      default: fail({"unknown test ", test_name});
+    endcase
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d checks failed in %s", failures, test_name);
+    $finish;
+  end
+
+endmodule
