@@ -68,7 +68,8 @@ flat-timing-selftest:
 	@echo "flat-timing-selftest: PASS"
 
 # TRUNK REPORT
-# The top database session writes the taps, which the flat session of the same corner joins to the registers.
+# The top database session writes the taps, which the flat session of the same corner joins to the registers and the
+# gate enables. Each flat session writes its corner's report as table_<corner>.txt.
 TRUNK_CORNERS ?= slow fast
 TRUNK_OUT ?= build/checks/trunk-report
 TRUNK_SESSIONS = $(foreach corner,$(TRUNK_CORNERS),top_$(corner) flat_$(corner))
@@ -82,7 +83,10 @@ $(TRUNK_OUT)/top_%.result:
 $(TRUNK_OUT)/flat_%.result: $(TRUNK_OUT)/top_%.result
 	LEVEL=flat CORNER=$* CHECK_OUT=$(@D) $(STA) checks/trunk_report.tcl > $(@D)/flat_$*.log 2>&1
 
-# A chain with its ports and no cells leaves the chain taps empty and most clk_smp flops free-running.
+# A chain with its ports and no cells leaves the chain taps empty and most clk_smp flops free-running. The second
+# case puts a multicycle path, a false path, a max delay and a constant on four gate enables, and each must be refused.
+TRUNK_SELFTEST_LOG := build/checks/trunk-report-selftest-enables.log
+
 trunk-report-selftest:
 	@mkdir -p build/checks
 	@if $(MAKE) --no-print-directory -f $(TIMING_MK) trunk-report TRUNK_OUT=build/checks/trunk-report-selftest \
@@ -91,6 +95,16 @@ trunk-report-selftest:
 	  echo "trunk-report-selftest: FAIL (the check passed a chain without cells)"; exit 1; fi
 	@grep -q '^FAIL flat_slow: gated share' build/checks/trunk-report-selftest.log || \
 	  { echo "trunk-report-selftest: FAIL (the check failed for another reason)"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(TIMING_MK) trunk-report TRUNK_OUT=build/checks/trunk-report-selftest-enables \
+	  TRUNK_CORNERS=slow TIMING_TOP_SDC=tests/cases/trunk_report_gate_enables.sdc \
+	  > $(TRUNK_SELFTEST_LOG) 2>&1; then \
+	  echo "trunk-report-selftest: FAIL (the check passed exceptions on the gate enables)"; exit 1; fi
+	@grep -q '^FAIL flat_slow: canceller 0 enable: the setup path .* is a multicycle path' $(TRUNK_SELFTEST_LOG) && \
+	  grep -q '^FAIL flat_slow: histogram 1 enable: no timed setup path' $(TRUNK_SELFTEST_LOG) && \
+	  grep -q '^FAIL flat_slow: reference enable: the setup path .* is bounded by a path delay exception' \
+	  $(TRUNK_SELFTEST_LOG) && \
+	  grep -q '^FAIL flat_slow: canceller 2 enable: no startpoint reaches' $(TRUNK_SELFTEST_LOG) || \
+	  { echo "trunk-report-selftest: FAIL (an exception on a gate enable was not refused)"; exit 1; }
 	@echo "trunk-report-selftest: PASS"
 
 # CLOCK SLEW

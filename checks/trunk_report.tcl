@@ -109,7 +109,13 @@ foreach gate $gates_seen {
   }
 }
 
-# TABLE
+# TAP ROWS
+# The clock limits are the specification's at the slow corner. The fast corner is held to them too, because hold at
+# the ports is signed off there against the same insertion.
+set insertion_max $::env(SMP_INSERTION_MAX_NS)
+set skew_max $::env(SMP_SKEW_MAX_NS)
+set pclk_skew_max $::env(PCLK_SKEW_MAX_NS)
+
 proc flops_of {entries} {
   set count 0
   foreach entry $entries {
@@ -120,23 +126,22 @@ proc flops_of {entries} {
   return $count
 }
 
-set text [open $::env(CHECK_OUT)/table_$corner.txt w]
-set csv [open $::env(CHECK_OUT)/trunk_$corner.csv w]
-# The gate column is the arrival at the regional gate's clock input, the pin columns are the chain's clock pin (the
-# gate's output for the reference bank), and the last four are over the flops and SRAMs behind them.
-puts $text "Clock trunk at the $corner corner, late arrival of the rising edge in ns"
-puts $text [format "%-12s %8s %8s %8s %8s %6s %6s %8s %8s %8s %8s" group tap_um gate pin pin_slew flops srams \
-  min mean max skew]
-puts $csv "group,tap_um,gate_ns,pin_ns,pin_slew_ns,flops,srams,min_ns,mean_ns,max_ns,skew_ns"
+proc verdict {pass} {
+  return [expr {$pass ? "PASS" : "FAIL"}]
+}
+
 set rows {}
 dict for {group entries} $groups {
-  lappend rows [list $group $entries]
+  lappend rows [list $group $entries $insertion_max $skew_max]
 }
-lappend rows [list clk_smp $network_sinks]
+lappend rows [list clk_smp $network_sinks $insertion_max $skew_max]
 clock_network pclk
-lappend rows [list pclk $network_sinks]
+lappend rows [list pclk $network_sinks "" $pclk_skew_max]
+
+set tap_lines {}
+set csv_lines {}
 foreach row $rows {
-  lassign $row group entries
+  lassign $row group entries row_insertion_max row_skew_max
   set tap [list - - - -]
   if {[dict exists $taps $group]} {
     set tap [dict get $taps $group]
@@ -144,15 +149,22 @@ foreach row $rows {
   lassign $tap x gate_arrival pin_arrival slew
   lassign [spread $entries] count low mean high
   if {$count == 0} {
-    fail "no flop or SRAM behind the $group group"
+    # A design with every flop gated leaves the free group empty, and that is no fault.
+    if {$group ne "free"} {
+      fail "no flop or SRAM behind the $group group"
+      lappend tap_lines [format "%-12s %8s %8s %8s %8s %6d %6d %8s %8s %8s %8s  %s" $group $x [ns $gate_arrival] \
+        [ns $pin_arrival] [ns $slew] 0 0 - - - - FAIL]
+    }
     continue
   }
   set flops [flops_of $entries]
+  set skew [expr {$high - $low}]
+  set pass [expr {$skew <= $row_skew_max && ($row_insertion_max eq "" || $high <= $row_insertion_max)}]
   set values [list $group $x [ns $gate_arrival] [ns $pin_arrival] [ns $slew] $flops [expr {$count - $flops}] \
-    [ns $low] [ns $mean] [ns $high] [ns [expr {$high - $low}]]]
-  puts $text [format "%-12s %8s %8s %8s %8s %6d %6d %8s %8s %8s %8s" {*}$values]
-  puts $csv [join $values ,]
-  set spreads($group) [list $low $high]
+    [ns $low] [ns $mean] [ns $high] [ns $skew] [verdict $pass]]
+  lappend tap_lines [format "%-12s %8s %8s %8s %8s %6d %6d %8s %8s %8s %8s  %s" {*}$values]
+  lappend csv_lines [join $values ,]
+  set spreads($group) [list $low $mean $high]
 }
 
 # GATED SHARE
@@ -165,35 +177,198 @@ dict for {group entries} $groups {
     incr all_flops $flops
   }
 }
+if {$all_flops == 0} {
+  fail "no clk_smp flop found"
+}
 set share [expr {$all_flops ? double($gated) / $all_flops : 0.0}]
-puts $text [format "Gated share: %d of %d clk_smp flops behind a regional gate (%.1f%%)" $gated $all_flops \
-  [expr {100 * $share}]]
-puts $text ""
-close $text
-close $csv
 figure gated_flops $gated
 figure clk_smp_flops $all_flops
 figure gated_share [format %.3f $share]
 
-# TARGETS
-if {$corner eq $::env(TARGET_CORNER)} {
-  if {$share < $::env(GATED_SHARE_MIN)} {
-    fail [format "gated share %.3f under %.3f" $share $::env(GATED_SHARE_MIN)]
+# GATE ENABLES
+# Each startpoint of an enable is timed on its own, so that an exception from any one of them is found. Every path
+# must be a setup or hold check on clk_smp, bounded by no set_max_delay or set_min_delay, and captured exactly one
+# period (setup) or zero periods (hold) after launch. A false path leaves its startpoint without a path, which fails.
+# Startpoints are traced through enabled arcs only, since one that case analysis cuts off has no path either.
+proc enable_slack {label pin side} {
+  set check [dict get {max setup min hold} $side]
+  set sign [dict get {max 1 min -1} $side]
+  set cycles [dict get {max 1 min 0} $side]
+  set starts {}
+  foreach start [get_fanin -to $pin -startpoints_only -flat -trace_arcs enabled] {
+    if {$start ne $pin} {
+      lappend starts $start
+    }
   }
-  foreach {clock insertion_max skew_max} [list clk_smp $::env(SMP_INSERTION_MAX_NS) $::env(SMP_SKEW_MAX_NS) \
-      pclk "" $::env(PCLK_SKEW_MAX_NS)] {
-    if {![info exists spreads($clock)]} {
+  if {![llength $starts]} {
+    fail "$label enable: no startpoint reaches [get_full_name $pin] for $check"
+    return {}
+  }
+  set worst {}
+  set faults 0
+  foreach start $starts {
+    set name [get_full_name $start]
+    set ends [find_timing_paths -from $start -to $pin -path_delay $side -group_path_count 4 -endpoint_path_count 4]
+    set reason ""
+    if {![llength $ends]} {
+      set reason "no timed $check path from $name"
+    }
+    foreach end $ends {
+      set clock [$end target_clk]
+      if {[$end is_path_delay]} {
+        set reason "the $check path from $name is bounded by a path delay exception"
+      } elseif {[$end is_unconstrained] || !([$end is_check] || [$end is_gated_clock]) || $clock eq "NULL"} {
+        set reason "the $check path from $name is not a clock check"
+      } elseif {[get_name $clock] ne "clk_smp"} {
+        set reason "the $check path from $name is captured by [get_name $clock]"
+      } else {
+        set capture [expr {round(([$end data_required_time] - [$end target_clk_delay] + $sign * [$end margin]) / \
+          [$clock period])}]
+        if {$capture != $cycles} {
+          set reason "the $check path from $name is a multicycle path, captured in cycle $capture instead of $cycles"
+        }
+      }
+      if {$reason ne ""} {
+        break
+      }
+      set slack [sta::time_sta_ui [$end slack]]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        regsub {/[^/]+$} $name {} register
+        set worst [list $slack $register [llength $starts]]
+      }
+    }
+    if {$reason ne ""} {
+      fail "$label enable: $reason"
+      incr faults
+    }
+  }
+  if {$faults} {
+    return {}
+  }
+  return $worst
+}
+
+set enable_lines {}
+set enable_worst [dict create setup {} hold {}]
+set enable_missing [dict create setup 0 hold 0]
+foreach group [dict keys $taps] {
+  set gate u_gate_[string map {" " ""} $group].u_gate
+  set pin [get_pins -quiet $gate/GATE]
+  if {$pin eq ""} {
+    fail "no enable pin on $gate"
+    dict set enable_missing setup 1
+    dict set enable_missing hold 1
+    continue
+  }
+  set setup [enable_slack $group $pin max]
+  set hold [enable_slack $group $pin min]
+  set pass 1
+  foreach check {setup hold} {
+    set slack [lindex [set $check] 0]
+    if {$slack eq ""} {
+      dict set enable_missing $check 1
+      set pass 0
       continue
     }
-    lassign $spreads($clock) low high
-    figure ${clock}_insertion_max_ns [ns $high]
-    figure ${clock}_skew_ns [ns [expr {$high - $low}]]
-    if {$insertion_max ne "" && $high > $insertion_max} {
-      fail [format "%s insertion %.3f ns over %.3f ns" $clock $high $insertion_max]
+    set worst [dict get $enable_worst $check]
+    if {$worst eq "" || $slack < $worst} {
+      dict set enable_worst $check $slack
     }
-    if {$high - $low > $skew_max} {
-      fail [format "%s skew %.3f ns over %.3f ns" $clock [expr {$high - $low}] $skew_max]
+    if {$slack < 0} {
+      fail [format "%s enable %s slack %.3f ns" $group $check $slack]
+      set pass 0
     }
   }
+  set register -
+  set starts -
+  set found [expr {$setup ne "" ? $setup : $hold}]
+  if {$found ne ""} {
+    lassign [lrange $found 1 2] register starts
+  }
+  lappend enable_lines [format "%-12s %-50s %6s %8s %8s  %s" $group $register $starts [ns [lindex $setup 0]] \
+    [ns [lindex $hold 0]] [verdict $pass]]
 }
+
+# TARGETS
+set target_lines {}
+proc target {label value unit relation limit} {
+  global target_lines
+  set digits [expr {$unit eq "%" ? 1 : 3}]
+  set bound [format "%s %.${digits}f %s" $relation $limit $unit]
+  if {![string is double -strict $value]} {
+    fail "$label: not measured"
+    lappend target_lines [format "%-34s %12s  %-14s %s" $label - $bound FAIL]
+    return
+  }
+  set pass [expr {$relation eq "<=" ? $value <= $limit : $value >= $limit}]
+  set measured [format "%.${digits}f %s" $value $unit]
+  if {!$pass} {
+    fail "$label $measured, limit $bound"
+  }
+  lappend target_lines [format "%-34s %12s  %-14s %s" $label $measured $bound [verdict $pass]]
+}
+
+foreach clock {clk_smp pclk} {
+  set low ""
+  set high ""
+  if {[info exists spreads($clock)]} {
+    lassign $spreads($clock) low mean high
+    figure ${clock}_insertion_min_ns [ns $low]
+    figure ${clock}_insertion_mean_ns [ns $mean]
+    figure ${clock}_insertion_max_ns [ns $high]
+    figure ${clock}_skew_ns [ns [expr {$high - $low}]]
+  }
+  if {$clock eq "clk_smp"} {
+    target "clk_smp insertion, largest" $high ns <= $insertion_max
+  }
+  set skew [expr {$low eq "" ? "" : $high - $low}]
+  target "$clock skew" $skew ns <= [expr {$clock eq "clk_smp" ? $skew_max : $pclk_skew_max}]
+}
+target "gated share of clk_smp flops" [expr {100 * $share}] % >= [expr {100 * $::env(GATED_SHARE_MIN)}]
+# A gate that could not be measured leaves its worst slack unmeasured too.
+foreach check {setup hold} {
+  set slack [dict get $enable_worst $check]
+  if {[dict get $enable_missing $check]} {
+    set slack ""
+  }
+  if {$slack ne ""} {
+    figure enable_${check}_wns_ns [ns $slack]
+  }
+  target "gate enable $check slack, worst" $slack ns >= 0
+}
+
+# REPORT
+set reasons [lsearch -all -inline -index 0 $::result_lines fail]
+set output [open $::env(CHECK_OUT)/table_$corner.txt w]
+puts $output "Clock trunk in func mode at the $corner corner ($corner_full_name($corner)), with extracted parasitics"
+puts $output ""
+puts $output "Late arrival of the rising edge in ns. The gate column is the arrival at the regional gate's clock input,"
+puts $output "the pin columns are at the chain's clock pin (the gate's output for the reference bank), and min to skew"
+puts $output "are over the flops and SRAMs behind the tap. A row passes when its largest insertion and its skew are"
+puts $output "within the limits of its clock."
+puts $output [format "%-12s %8s %8s %8s %8s %6s %6s %8s %8s %8s %8s  %s" group tap_um gate pin pin_slew flops srams \
+  min mean max skew result]
+puts $output [join $tap_lines "\n"]
+puts $output ""
+puts $output [format "Gated share: %d of %d clk_smp flops behind a regional gate (%.1f%%)" $gated $all_flops \
+  [expr {100 * $share}]]
+puts $output ""
+puts $output "Regional gate enables, slack in ns over every path from every startpoint, no exception allowed"
+puts $output [format "%-12s %-50s %6s %8s %8s  %s" gate "enable register (worst setup)" starts setup hold result]
+puts $output [join $enable_lines "\n"]
+puts $output ""
+puts $output [format "%-34s %12s  %-14s %s" target measured limit result]
+puts $output [join $target_lines "\n"]
+puts $output ""
+foreach reason $reasons {
+  puts $output "FAIL [lindex $reason 1]"
+}
+puts $output "trunk report at the $corner corner: [verdict [expr {![llength $reasons]}]]"
+puts $output ""
+close $output
+
+set csv [open $::env(CHECK_OUT)/trunk_$corner.csv w]
+puts $csv "group,tap_um,gate_ns,pin_ns,pin_slew_ns,flops,srams,min_ns,mean_ns,max_ns,skew_ns,result"
+puts $csv [join $csv_lines "\n"]
+close $csv
 result_close
