@@ -6,7 +6,8 @@ SHELL := /bin/bash
 -include checks/timing.mk
 -include checks/layout.mk
 
-THREADS ?= 8
+# The thread count is part of every stage's stamp and changes placement, so it is pinned to the one the records use.
+THREADS := 6
 PYTHON ?= python3
 export THREADS
 export FLOW_DIR := flow
@@ -32,7 +33,7 @@ stage = DESIGN=$(1) BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).func.sdc CHAI
 	cts-chain grt-chain route-chain final-chain gds-chain \
 	synth-agc scan-agc floorplan-agc pins-agc pdn-agc global-place-agc place-agc band-nets \
 	cts-agc grt-agc route-agc final-agc gds-agc \
-	picture signoff signoff-chain signoff-agc ci ci-flow ci-bench ci-lock-chain ci-early-chain ci-early-agc check-floorplan check-floorplan-agc check-floorplan-selftest pin-order clean-flow
+	picture signoff signoff-chain signoff-agc ci ci-flow ci-bench ci-bench-chain ci-lock-chain ci-early-chain ci-early-agc check-floorplan check-floorplan-agc check-floorplan-selftest pin-order clean-flow
 
 all: place-agc
 
@@ -81,7 +82,7 @@ gds-chain: final-chain
 # The chain's timing views are written one corner a session, because with both corners loaded the fast view takes the
 # slow corner's clock-to-output and hides hold misses at the top.
 abstract-chain: final-chain
-	$(call stage,$(CHAIN),,abstract,openroad,flow/abstract.tcl,$(CHAIN_COMMON) build/$(CHAIN)/final.stamp)
+	$(call stage,$(CHAIN),,abstract,openroad,flow/abstract.tcl,$(CHAIN_COMMON) flow/abstract_lef.tcl build/$(CHAIN)/final.stamp)
 	CORNER=slow $(call stage,$(CHAIN),,view_slow,openroad,flow/timing_view.tcl,$(CHAIN_COMMON) build/$(CHAIN)/final.stamp)
 	CORNER=fast $(call stage,$(CHAIN),,view_fast,openroad,flow/timing_view.tcl,$(CHAIN_COMMON) build/$(CHAIN)/final.stamp)
 	CORNER=typ $(call stage,$(CHAIN),,view_typ,openroad,flow/timing_view.tcl,$(CHAIN_COMMON) build/$(CHAIN)/final.stamp)
@@ -198,22 +199,22 @@ signoff:
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_OUT := build/ci
-CI_STEPS := model-test ci-bench ci-lock-chain ci-flow check-floorplan-selftest ci-early-chain synth-agc four-state \
-	$(CHECK_SELFTESTS)
+CI_STEPS := model-test ci-bench ci-bench-chain ci-lock-chain ci-flow check-floorplan-selftest ci-early-chain synth-agc ci-early-agc \
+	four-state $(CHECK_SELFTESTS)
 
 ci-flow: global-place-chain check-floorplan
 
 ci-bench:
 	signoff run signoff/$(TOP).toml -j 12 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench
 
+ci-bench-chain:
+	signoff run signoff/$(CHAIN).toml -j 12 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench_chain
+
 ci-lock-chain:
 	signoff run signoff/$(CHAIN).toml --only lock,design --out $(CI_OUT)/lock_chain
 
 ci-early-chain: global-place-chain
 	signoff run signoff/$(CHAIN).toml --early build/$(CHAIN)/global_place.odb --out $(CI_OUT)/early_chain
-
-ci-early-agc: synth-agc abstract-chain
-	signoff run signoff/$(TOP).toml --early build/$(TOP)/synth.v --out $(CI_OUT)/early_agc
 
 ci:
 	@passed=0; failed=0; \
@@ -225,4 +226,6 @@ ci:
 	test $$failed -eq 0
 
 clean-flow:
-	rm -rf build/$(CHAIN) build/$(TOP) build/selftest
+	rm -rf build/$(CHAIN) build/$(CHAIN)_early build/$(TOP) build/selftest
+
+-include flow/early.mk
