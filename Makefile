@@ -5,6 +5,7 @@ SHELL := /bin/bash
 -include checks/sim.mk
 -include checks/timing.mk
 -include checks/layout.mk
+-include flow/eco.mk
 
 # The thread count is part of every stage's stamp and changes placement, so it is pinned to the one the records use.
 THREADS := 6
@@ -71,8 +72,8 @@ grt-chain: cts-chain
 route-chain: grt-chain
 	$(call stage,$(CHAIN),,route,openroad,flow/route.tcl,$(CHAIN_COMMON) build/$(CHAIN)/grt.stamp)
 
-final-chain: route-chain
-	$(call stage,$(CHAIN),,final,openroad,flow/final.tcl,$(CHAIN_COMMON) build/$(CHAIN)/route.stamp)
+final-chain: eco-chain
+	$(call stage,$(CHAIN),,final,openroad,flow/final.tcl,$(CHAIN_COMMON) build/$(CHAIN)/eco.stamp)
 
 gds-chain: export GDS_LEF_FILES = $(CELL_VIEWS) $(SRAM_DIR)/lef/$(CHAIN_SRAM).lef
 gds-chain: export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(CHAIN_SRAM).gds
@@ -123,8 +124,8 @@ grt-agc: cts-agc
 route-agc: grt-agc
 	$(call stage,$(TOP),,route,openroad,flow/route.tcl,$(TOP_COMMON) build/$(TOP)/grt.stamp)
 
-final-agc: route-agc
-	$(call stage,$(TOP),,final,openroad,flow/final.tcl,$(TOP_COMMON) build/$(TOP)/route.stamp)
+final-agc: eco-agc
+	$(call stage,$(TOP),,final,openroad,flow/final.tcl,$(TOP_COMMON) build/$(TOP)/eco.stamp)
 
 gds-agc: export GDS_LEF_FILES = $(CELL_VIEWS) $(SRAM_DIR)/lef/$(CHAIN_SRAM).lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef \
 	build/$(CHAIN)/$(CHAIN).lef

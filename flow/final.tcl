@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/$::env(DESIGN).tcl
 source $::env(FLOW_DIR)/platform.tcl
 set_thread_count $::env(THREADS)
 set ::clock_tree_built 1
-load_checkpoint route {slow fast}
+load_checkpoint eco {slow fast}
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 set name $::env(BUILD_DIR)/final

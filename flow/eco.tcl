@@ -1,0 +1,270 @@
+source $::env(FLOW_DIR)/$::env(DESIGN).tcl
+source $::env(FLOW_DIR)/platform.tcl
+set_thread_count $::env(THREADS)
+set ::clock_tree_built 1
+set ::scan_enable_free 1
+set start [clock seconds]
+load_checkpoint route {slow fast}
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# Fillers come out first, so that repair finds free sites, and the global router starts its incremental mode before
+# any parasitics are estimated, because its restart on a routed database drops the routes that an estimate reads.
+remove_fillers
+global_route -start_incremental
+
+proc elapsed {} {
+  return "[expr {[clock seconds] - $::start}] s"
+}
+
+# sta::max_fanout_violation_count crashes in CheckFanouts before any check report has run, so the electrical
+# violations are counted from the report instead.
+proc report_slack {label file} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set input [open $file]
+  set violations [regexp -all {\(VIOLATED\)} [read $input]]
+  close $input
+  foreach corner {slow fast} {
+    puts [format "%s, %s corner: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  puts "$label: $violations electrical violations"
+  return $violations
+}
+
+# PARASITICS
+# The routed wires' extraction (route_rc.tcl) uses the kit's rules, as in the final stage. Sign-off scales the same
+# extraction by 1.12 at slow and 0.88 at fast, which the flow's margins cover: its hold miss at an SRAM write pin of
+# the chain (-0.004 ns at slow) was not seen by the global-route estimates, which read +0.214 ns there.
+read_spef $::env(BUILD_DIR)/route.spef
+# This extraction reads setup about 0.2 ns better than sign-off's (+0.479 against +0.278 ns on the chain), so setup
+# keeps the margin of global routing.
+set eco_setup_margin [expr {$setup_margin + 0.25}]
+set eco_hold_margin $hold_margin
+puts "parasitics: extracted from the routed database"
+set electrical [report_slack "before the ECO" $reports/eco_before_checks.txt]
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 -corner slow > $reports/eco_before_setup.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 > $reports/eco_before_hold.txt
+
+# NOTHING TO REPAIR
+set repair_needed [expr {[sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < $eco_hold_margin \
+  || $electrical > 0}]
+if {!$repair_needed} {
+  puts [format "nothing to repair against %.3f ns of setup and %.3f ns of hold margin, route database kept unchanged" \
+    $eco_setup_margin $eco_hold_margin]
+  file copy -force $::env(BUILD_DIR)/route.odb $::env(BUILD_DIR)/eco.odb
+  puts "eco: [elapsed]"
+  exit
+}
+
+# SNAPSHOT
+# Every instance's master and location and every net's pins are recorded, so that new, resized and moved cells and
+# the nets that they touch can be found after repair.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+foreach inst [$block getInsts] {
+  set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
+
+# REPAIR
+# Electrical repair works to the Liberty and SDC limits that sign-off checks, not to the tighter data slew of the
+# earlier stages, so that a routed net is only rebuffered where sign-off would fail it. Buffers are never removed: a
+# removed buffer merges two routed nets whose old wires no longer meet.
+repair_design -match_cell_footprint -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
+# Hold buffers keep that setup margin too. Allowed to spend it, they took a histogram bank's count path from +0.479
+# to +0.200 ns.
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+# Once timing repair has estimated its own nets, repair_design builds trees from the global routes, which on a routed
+# database are the guides that the router left, and it stops with RSZ-0074 where they do not join every pin. It runs
+# again only where timing repair left an electrical violation, and a net that stops it is kept out and reported.
+set unrepaired {}
+while {[report_slack "after timing repair" $reports/eco_repair_checks.txt] > 0} {
+  utl::teeStringBegin
+  set failed [catch {repair_design -match_cell_footprint -max_wire_length $max_wire_length} message]
+  set messages [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {RSZ-0074\][^\n]*and net '([^']+)'} $messages -> net_name] || [llength $unrepaired] >= 20} {
+    utl::error FLW 131 "repair_design failed: $message"
+  }
+  lappend unrepaired $net_name
+  [$block findNet $net_name] setDoNotTouch 1
+}
+foreach net_name $unrepaired {
+  [$block findNet $net_name] setDoNotTouch 0
+}
+if {[llength $unrepaired] > 0} {
+  puts "nets left out of electrical repair (RSZ-0074): $unrepaired"
+}
+puts "repair done: [elapsed]"
+
+# LEGALIZE NEW AND RESIZED CELLS
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists cell_before($name)] || [lindex $cell_before($name) 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# TOUCHED NETS
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists cell_before($name)] && [lrange $cell_before($name) 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+    if {[lsearch -exact $changed $inst] < 0} {
+      lappend changed $inst
+    }
+    incr moved
+  }
+}
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+set added 0
+set resized 0
+foreach name [array names cell_before] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [lindex $cell_before($name) 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+foreach inst [$block getInsts] {
+  if {![info exists cell_before([$inst getName])]} {
+    incr added
+  }
+}
+set removed [expr {[array size cell_before] + $added - [llength [$block getInsts]]}]
+puts "ECO cells: $added added, $resized resized, $removed removed, $moved moved, [dict size $touched] nets touched"
+
+if {[dict size $touched] == 0} {
+  puts "repair changed nothing, route database kept unchanged"
+  file copy -force $::env(BUILD_DIR)/route.odb $::env(BUILD_DIR)/eco.odb
+  puts "eco: [elapsed]"
+  exit
+}
+
+# REROUTE TOUCHED NETS
+set report [open $reports/eco_nets.txt w]
+dict for {name net} $touched {
+  puts $report $name
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+close $report
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+puts "global route done: [elapsed]"
+
+# FILL
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTE
+# The router can stop with DRT-1231 on a pin of a net that the ECO did not touch, because it finds no access point
+# through that net's old wires. Those nets lose their wires too, and the route runs once more.
+proc reroute {} {
+  set route_args [list -output_drc $::reports/eco_drc.rpt -droute_end_iter $::route_iterations -verbose 1]
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set messages [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages]
+  if {[llength $pins] == 0} {
+    utl::error FLW 133 "detailed route failed: $message"
+  }
+  set block [ord::get_db_block]
+  foreach {match pin} $pins {
+    set term [$block findITerm $pin]
+    if {$term eq "NULL"} {
+      set term [$block findBTerm $pin]
+    }
+    if {$term eq "NULL"} {
+      utl::error FLW 134 "DRT-1231 names $pin, which is no pin of this block"
+    }
+    set net [$term getNet]
+    puts "DRT-1231 at $pin, wires of [$net getName] destroyed"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
+
+reroute
+puts "detailed route done: [elapsed]"
+
+# ANTENNAS
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  remove_fillers
+  repair_antennas
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+  reroute
+}
+check_antennas -report_file $reports/eco_antennas.txt
+set violations [detailed_route_num_drvs]
+puts "detailed route after the ECO: $violations violations"
+if {$violations > 0} {
+  write_db $::env(BUILD_DIR)/eco_failed.odb
+  utl::error FLW 130 "detailed route after the ECO ends with $violations violations, see $reports/eco_drc.rpt"
+}
+save_checkpoint eco
+puts "eco: [elapsed]"
+
+# REPORTS
+# The final stage extracts the routed database again, so this extraction only serves the log.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/eco.spef
+read_spef $::env(BUILD_DIR)/eco.spef
+report_slack "after the ECO, flow extraction" $reports/eco_after_checks.txt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 -corner slow > $reports/eco_after_setup.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 > $reports/eco_after_hold.txt
+report_design_area
