@@ -140,10 +140,13 @@ band-nets: global-place-agc
 		exit $${PIPESTATUS[0]}
 
 # PICTURE
-# The README's picture: the routed top with its chains, Metal3 and the TopMetal1 straps only.
-picture: gds-agc
-	LEFS="" DEF=build/$(TOP)/final.gds PNG=doc/afton_agc_routed.png WIDTH=1600 HEIGHT=360 LAYERS="30/0 126/0" \
-		$(PYTHON_EXE) flow/picture.py
+# The chain database must be the one whose abstract the top placed, or picture.py stops.
+picture: final-agc final-chain
+	ODB=build/$(TOP)/final.odb BOXES=build/$(TOP)/picture.boxes \
+		openroad -no_init -no_splash -threads 1 -exit flow/picture.tcl
+	ODB=build/$(CHAIN)/final.odb BOXES=build/$(CHAIN)/picture.boxes \
+		openroad -no_init -no_splash -threads 1 -exit flow/picture.tcl
+	$(PYTHON_EXE) flow/picture.py build/$(TOP)/picture.boxes build/$(CHAIN)/picture.boxes doc/afton_agc_floorplan.png
 
 # PIN ORDER
 pin-order:
