@@ -204,7 +204,7 @@ signoff:
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_OUT := build/ci
 CI_STEPS := model-test ci-bench ci-bench-chain ci-lock-chain ci-flow check-floorplan-selftest ci-early-chain synth-agc ci-early-agc \
-	four-state $(CHECK_SELFTESTS)
+	four-state $(CHECK_SELFTESTS) handoff-selftest
 
 ci-flow: global-place-chain check-floorplan
 
@@ -233,3 +233,4 @@ clean-flow:
 	rm -rf build/$(CHAIN) build/$(CHAIN)_early build/$(TOP) build/selftest
 
 -include flow/early.mk
+-include flow/handoff.mk

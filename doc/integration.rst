@@ -11,24 +11,139 @@ in ``doc/plan.rst``.
 Hand-off
 --------
 
-======================================  ===========================================================
-View                                    Source
-======================================  ===========================================================
-GDS of the block                        ``build/afton_agc/final.gds`` (``make gds-agc``), with the
-                                        chains' GDS merged in
-netlists of the top and of the chain    ``build/<design>/final.v`` and ``final.pg.v``
-                                        (``make final-agc``, ``make final-chain``)
-SPEF of the top and of the chain        ``build/<design>/final.spef``, nominal extraction with the
-                                        platform's rules
-chain partition abstracts               ``build/afton_chain/afton_chain.lef`` and
-                                        ``afton_chain_{slow,typ,fast}.lib`` (``make abstract-chain``)
-LEF and Liberty of the whole block      not built yet
-constraints, one file per mode          ``constraints/afton_agc.func.sdc``,
-                                        ``constraints/afton_agc.shift.sdc``
-pin orders                              ``flow/afton_agc.pins``, ``flow/afton_chain.pins``
-trunk report (insertion and skew per    ``build/checks/trunk-report/`` (``make trunk-report``), the
-tap, gated-flop share)                  first pass's figures in ``runs/first_signoff.rst``
-======================================  ===========================================================
+``make handoff`` writes every view that chip integration reads into one
+folder, ``build/handoff`` (``HANDOFF_DIR``), from the final databases of a
+build folder (``HANDOFF_BUILD``, default ``build``). With the default folder,
+make first brings ``gds-agc`` and ``abstract-chain`` up to date, and any other
+folder is taken as it stands. The rules are in ``flow/handoff.mk`` and the
+scripts in ``flow/handoff/``.
+
+=========================  =====================================  ==============================================
+View                       Files in ``build/handoff``             Made from
+=========================  =====================================  ==============================================
+GDS of the block           ``gds/afton_agc.gds``                  copy of ``build/afton_agc/final.gds``
+                                                                  (``gds-agc``), chains merged in
+LEF of the block           ``lef/afton_agc.lef``                  ``write_abstract_lef`` on ``final.odb``, with
+                                                                  supply pins and obstructions redrawn
+                                                                  (``abstract.tcl``)
+Liberty of the block       ``lib/afton_agc_{slow,typ,fast}.lib``  ``write_timing_model`` on ``final.odb`` with
+                                                                  that corner's SPEF and the functional
+                                                                  constraints, one corner a session
+                                                                  (``liberty.tcl``)
+netlists                   ``netlist/{afton_agc,afton_chain}.v``  copies of the final stage's ``final.v`` and
+                           and ``.pg.v``                          ``final.pg.v``
+SPEF                       ``spef/<design>.<corner>.spef``        sign-off's own extraction
+                                                                  (``signoff run --only parasitics``) of each
+                                                                  level's ``final.odb``
+standalone constraints     ``sdc/<design>.<mode>.<corner>.sdc``   ``constraints/<design>.<mode>.sdc``, with the
+                                                                  clock arrival written as numbers (``sdc.tcl``)
+chain abstracts            ``lef/afton_chain.lef``,               copies from ``abstract-chain``
+                           ``lib/afton_chain_<corner>.lib``
+pin orders                 ``pins/afton_agc.pins``,               copies of ``flow/*.pins``
+                           ``pins/afton_chain.pins``
+trunk report               ``trunk/``                             copy of ``build/checks/trunk-report``
+                                                                  (``make trunk-report``) where it exists
+=========================  =====================================  ==============================================
+
+``MANIFEST.txt`` gives the SHA-256 of every file, and ``checks/`` holds each
+check's result with its verdict on the last line, summed up in
+``checks/summary.txt``. The make target fails when one check fails, and
+every view is still written. A build without a trunk report is handed off
+without one, and the summary says so.
+
+Checks
+~~~~~~
+
+==========================  ============================================================================
+Result in ``checks/``       Rule
+==========================  ============================================================================
+``abstract.txt``            Every signal pin of the LEF lies on the edge that ``flow/afton_agc.pins``
+                            gives it, in the file's order along that edge. VDD and VSS have
+                            TopMetal1 shapes. Metal1 to TopMetal1 are obstructed, no TopMetal1
+                            obstruction touches a supply strap, and nothing lies on TopVia2 or
+                            TopMetal2. An unknown LEF statement fails.
+``sdc_<d>_<m>_<c>.txt``     On the same database and SPEF, every port's setup and hold slack under
+                            the standalone file is within 0.5 ps of its slack under the committed
+                            file that sources ``/opt/signoff/sdc.tcl``.
+``liberty_<c>.txt``         The block's Liberty, timed in a wrapper with the standalone functional
+                            constraints, gives every port's setup and hold slack within 10 ps of the
+                            layout's, both without derates and input drivers.
+``budgets_<c>.txt``         With the constraints' own derates and drivers, every port budget of
+                            ``signoff/afton_agc.toml`` (``[[timing.port]]``) has non-negative setup
+                            and hold slack on the Liberty.
+==========================  ============================================================================
+
+``make handoff-selftest`` shows that the checks refuse bad inputs: an abstract
+with a pin on the wrong edge and out of order, a missing pin, a TopMetal2
+shape, no VSS, open layers and an unknown statement, and a slack dump that has
+drifted, lost a constraint, missed a budget and lost its end line
+(``tests/cases/handoff_*``).
+
+Results on the third top build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran ``make handoff`` on a copy of the third top build and the second
+pass's chain (``runs/third_top.rst``), and every check passed:
+
+- The abstract has 585 signal pins, each on its edge and in its order, 221
+  VDD and 234 VSS rectangles on TopMetal1, and nothing on TopVia2 or
+  TopMetal2.
+- All 12 standalone files (two levels, two modes, three corners) give the
+  sourced files' port slack within 0.1 ps.
+- Without derates and input drivers the Liberty gives the layout's port slack
+  within 0.1 ps at the inputs and 5.4 ps at the outputs, at all three corners.
+- With derates and drivers the Liberty is optimistic at the inputs by up to
+  0.42 ns of setup and 0.31 ns of hold at slow (0.17 and 0.13 ns at fast), and
+  within 21 ps at the outputs.
+
+The worst port slack per budget, from the layout with the committed
+constraints and from the Liberty with the standalone ones, in ns:
+
+====================  ==========  ================  ================  ================  ================
+Ports                 Budget      Setup slow        Hold slow         Setup fast        Hold fast
+                                  layout / model    layout / model    layout / model    layout / model
+====================  ==========  ================  ================  ================  ================
+``adc*``              0.4 / 3.3   2.678 / 2.757     0.473 / 0.588     3.392 / 3.428     0.353 / 0.401
+``bb*``               3.7         2.735 / 2.753     0.334 / 0.318     3.084 / 3.090     0.146 / 0.141
+``agc*``              2.9         2.970 / 2.988     0.345 / 0.329     3.679 / 3.685     0.124 / 0.120
+``apb_*`` inputs      0 / 8.0     7.245 / 7.668     0.566 / 0.831     10.071 / 10.238   0.167 / 0.281
+``apb_*`` outputs     8.0         10.735 / 10.755   0.662 / 0.648     11.385 / 11.392   0.224 / 0.220
+``scan_in*``          0 / 1.0     2.581 / 2.788     0.360 / 0.501     4.781 / 4.861     0.084 / 0.142
+``scan_out*``         1.0         2.359 / 2.379     0.714 / 0.700     4.497 / 4.507     0.241 / 0.238
+====================  ==========  ================  ================  ================  ================
+
+Notes on the views
+~~~~~~~~~~~~~~~~~~
+
+- The SPEF files of one level come from a single extraction. The slow and
+  fast files differ from the typical one only in their ``*C_UNIT`` line
+  (1.12 and 0.88 PF), which a reader must honour.
+- The supply pins of the LEF are every TopMetal1 shape of VDD and VSS, the
+  top's straps in the band and the channels and the chains' own, so that
+  TopVia2 can land anywhere along them. TopMetal1 is obstructed between the
+  straps, one minimum spacing (1.64 um) clear of them.
+- The Liberty covers the functional mode. ``write_timing_model`` leaves the
+  derates out of its arcs, so the chip must apply its own 5% derates to the
+  block as to any cell. Its setup and hold constraints stay underated even
+  then, so the inputs come out optimistic by the derate of the path inside the
+  block, which ``budgets_<c>.txt`` shows against the layout.
+- The port drivers of the constraints are left out of the Liberty, because
+  the model would otherwise count them into every input arc.
+- ``rst_smp_n`` and ``presetn`` are bounded by
+  ``set_max_delay -ignore_clock_latency``, which the model turns into a setup
+  arc against the clock, so they are left out of the model's comparison.
+- A standalone constraint file names the script, the committed file, the
+  database with its hash and the SPEF it was generated from. Its clock
+  arrivals are those of the register nearest the mean arrival, late for max
+  and early for min, so one file holds for one build and one corner.
+
+The hand-off checks leave out the following:
+
+- The GDS and the netlists are copies. Sign-off's DRC, LVS, equivalence and
+  gate-level runs judge the same files.
+- The chain's Liberty is the flow's own and is not compared with its layout
+  here.
+- No Liberty is written for the shift mode.
 
 The views are handed over from the best routed database. The block counts as
 signed off only when one sign-off run passes at every level, and until then

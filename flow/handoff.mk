@@ -1,0 +1,206 @@
+# HAND-OFF INPUTS
+# HANDOFF_BUILD holds afton_agc/ and afton_chain/ as the flow leaves them. The views go to HANDOFF_DIR, and the
+# sessions' dumps and logs to HANDOFF_WORK.
+HANDOFF_BUILD ?= build
+HANDOFF_DIR ?= $(HANDOFF_BUILD)/handoff
+HANDOFF_WORK ?= $(HANDOFF_BUILD)/handoff_work
+HANDOFF_TRUNK ?= $(HANDOFF_BUILD)/checks/trunk-report
+HANDOFF_THREADS ?= $(or $(THREADS),2)
+HANDOFF_PYTHON ?= python3
+HANDOFF_TOP := afton_agc
+HANDOFF_CHAIN := afton_chain
+HANDOFF_DESIGNS := $(HANDOFF_TOP) $(HANDOFF_CHAIN)
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+handoff_corner_slow := slow_1p08V_125C
+handoff_corner_typ := typ_1p20V_25C
+handoff_corner_fast := fast_1p32V_m40C
+
+# The model's setup and hold at each port must agree with the layout's within 10 ps, both timed without derates
+# and input drivers.
+HANDOFF_MODEL_TOLERANCE ?= 0.010
+# The asynchronous resets are bounded by set_max_delay -ignore_clock_latency, which the model turns into a setup arc
+# against the clock, so their slack is left out of the model's comparison.
+HANDOFF_MODEL_UNBOUND := rst_smp_n presetn
+# The standalone constraints write each clock arrival to 0.1 ps, so their port slack may move by that much.
+HANDOFF_SDC_TOLERANCE ?= 0.0005
+
+OPENROAD_SESSION = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+STA_SESSION = sta -no_init -no_splash -exit
+session_env = FLOW_DIR=flow DESIGN=$(1) BUILD_DIR=$(HANDOFF_BUILD)/$(1) CHAIN_DIR=$(HANDOFF_BUILD)/$(HANDOFF_CHAIN) \
+	THREADS=$(HANDOFF_THREADS)
+# A session that stops without its closing line has failed, whatever its exit code.
+run_logged = $(2) > $(3) 2>&1 || { tail -20 $(3); echo "$(1): FAILED, log in $(3)"; exit 1; }; \
+	grep -q '$(4)' $(3) || { tail -20 $(3); echo "$(1): no closing line, log in $(3)"; exit 1; }
+
+.PHONY: handoff handoff-inputs handoff-views handoff-checks handoff-selftest
+
+handoff: handoff-checks
+	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST.txt | LC_ALL=C sort | xargs sha256sum > MANIFEST.txt
+	cat $(HANDOFF_DIR)/checks/summary.txt
+
+# The default build is brought up to date first. Another build folder is taken as it stands.
+ifeq ($(HANDOFF_BUILD),build)
+handoff-inputs: gds-agc abstract-chain
+else
+handoff-inputs:
+endif
+	@for file in $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.gds $(HANDOFF_CHAIN)/final.odb $(HANDOFF_CHAIN)/afton_chain.lef; do \
+	  test -f $(HANDOFF_BUILD)/$$file || { echo "handoff: $(HANDOFF_BUILD)/$$file is missing"; exit 1; }; done
+	mkdir -p $(addprefix $(HANDOFF_DIR)/,gds lef lib netlist spef sdc pins trunk checks) $(HANDOFF_WORK)/slack $(HANDOFF_WORK)/logs
+
+# COPIES
+HANDOFF_COPIES := gds/$(HANDOFF_TOP).gds lef/$(HANDOFF_CHAIN).lef \
+	$(foreach corner,$(HANDOFF_CORNERS),lib/$(HANDOFF_CHAIN)_$(corner).lib) \
+	$(foreach design,$(HANDOFF_DESIGNS),netlist/$(design).v netlist/$(design).pg.v) \
+	pins/$(HANDOFF_TOP).pins pins/$(HANDOFF_CHAIN).pins
+
+$(HANDOFF_DIR)/gds/$(HANDOFF_TOP).gds: $(HANDOFF_BUILD)/$(HANDOFF_TOP)/final.gds | handoff-inputs
+	cp $< $@
+$(HANDOFF_DIR)/lef/$(HANDOFF_CHAIN).lef: $(HANDOFF_BUILD)/$(HANDOFF_CHAIN)/$(HANDOFF_CHAIN).lef | handoff-inputs
+	cp $< $@
+$(HANDOFF_DIR)/lib/$(HANDOFF_CHAIN)_%.lib: $(HANDOFF_BUILD)/$(HANDOFF_CHAIN)/$(HANDOFF_CHAIN)_%.lib | handoff-inputs
+	cp $< $@
+$(HANDOFF_DIR)/netlist/%.pg.v: $(HANDOFF_BUILD)/%/final.pg.v | handoff-inputs
+	cp $< $@
+$(HANDOFF_DIR)/netlist/%.v: $(HANDOFF_BUILD)/%/final.v | handoff-inputs
+	cp $< $@
+$(HANDOFF_DIR)/pins/%.pins: flow/%.pins | handoff-inputs
+	cp $< $@
+
+# PARASITICS
+# Sign-off's own extraction gives each corner's SPEF, so that the views carry what sign-off times. It runs on the
+# hand-off build in a folder of its own.
+HANDOFF_PARASITICS = $(HANDOFF_WORK)/signoff/$(1)/parasitics/$(handoff_corner_$(2)).spef
+
+$(HANDOFF_WORK)/signoff/%/parasitics.done: $(HANDOFF_BUILD)/%/final.odb | handoff-inputs
+	signoff run signoff/$*.toml --only parasitics -j $(HANDOFF_THREADS) -D build=$(HANDOFF_BUILD)/$* \
+	  $(if $(filter $(HANDOFF_TOP),$*),-D chain=$(HANDOFF_BUILD)/$(HANDOFF_CHAIN)) --out $(HANDOFF_WORK)/signoff/$* \
+	  > $(HANDOFF_WORK)/logs/parasitics_$*.log 2>&1 || { cat $(HANDOFF_WORK)/logs/parasitics_$*.log; exit 1; }
+	grep -q '^PASS  parasitics' $(HANDOFF_WORK)/logs/parasitics_$*.log
+	touch $@
+
+define handoff_spef
+$(HANDOFF_DIR)/spef/$(1).$(2).spef: $(HANDOFF_WORK)/signoff/$(1)/parasitics.done
+	cp $(call HANDOFF_PARASITICS,$(1),$(2)) $$@
+endef
+$(foreach design,$(HANDOFF_DESIGNS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(design),$(corner)))))
+
+# ABSTRACT
+$(HANDOFF_DIR)/lef/$(HANDOFF_TOP).lef: $(HANDOFF_BUILD)/$(HANDOFF_TOP)/final.odb flow/handoff/abstract.tcl | handoff-inputs
+	$(call run_logged,abstract,$(call session_env,$(HANDOFF_TOP)) LEF_FILE=$@ \
+	  $(OPENROAD_SESSION) flow/handoff/abstract.tcl,$(HANDOFF_WORK)/logs/abstract.log,^abstract written)
+
+$(HANDOFF_DIR)/checks/abstract.txt: $(HANDOFF_DIR)/lef/$(HANDOFF_TOP).lef flow/$(HANDOFF_TOP).pins flow/handoff/check_abstract.tcl
+	tclsh flow/handoff/check_abstract.tcl $< flow/$(HANDOFF_TOP).pins $@ > /dev/null || true
+
+# STANDALONE CONSTRAINTS
+# Each mode and corner gets its own file, generated on the database with that corner's parasitics. Its port slack is
+# then compared with that of the sourced constraints on the same database.
+define handoff_sdc
+$(HANDOFF_DIR)/sdc/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc flow/handoff/sdc.tcl $(HANDOFF_DIR)/spef/$(1).$(3).spef
+	$$(call run_logged,sdc $(1) $(2) $(3),$$(call session_env,$(1)) CORNER=$(3) SDC_IN=$$< SDC_OUT=$$@ \
+	  SPEF_FILE=$(HANDOFF_DIR)/spef/$(1).$(3).spef \
+	  BUILD_HASH=$$$$(sha256sum $(HANDOFF_BUILD)/$(1)/final.odb | cut -c1-16) \
+	  $$(OPENROAD_SESSION) flow/handoff/sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$(1)_$(2)_$(3).log,^standalone constraints written)
+
+$(HANDOFF_WORK)/slack/$(1).$(2).$(3).sourced.txt: constraints/$(1).$(2).sdc flow/handoff/port_slack.tcl $(HANDOFF_DIR)/spef/$(1).$(3).spef
+	$$(call run_logged,port slack $(1) $(2) $(3),$$(call session_env,$(1)) CORNER=$(3) VIEW=database CONDITIONS=sdc \
+	  SDC_IN=$$< SPEF_FILE=$(HANDOFF_DIR)/spef/$(1).$(3).spef SLACK_FILE=$$@ \
+	  $$(OPENROAD_SESSION) flow/handoff/port_slack.tcl,$(HANDOFF_WORK)/logs/slack_$(1)_$(2)_$(3)_sourced.log,^port slack written)
+
+$(HANDOFF_WORK)/slack/$(1).$(2).$(3).standalone.txt: $(HANDOFF_DIR)/sdc/$(1).$(2).$(3).sdc flow/handoff/port_slack.tcl
+	$$(call run_logged,port slack $(1) $(2) $(3),$$(call session_env,$(1)) CORNER=$(3) VIEW=database CONDITIONS=sdc \
+	  SDC_IN=$$< SPEF_FILE=$(HANDOFF_DIR)/spef/$(1).$(3).spef SLACK_FILE=$$@ \
+	  $$(OPENROAD_SESSION) flow/handoff/port_slack.tcl,$(HANDOFF_WORK)/logs/slack_$(1)_$(2)_$(3)_standalone.log,^port slack written)
+
+$(HANDOFF_DIR)/checks/sdc_$(1)_$(2)_$(3).txt: $(HANDOFF_WORK)/slack/$(1).$(2).$(3).sourced.txt \
+	$(HANDOFF_WORK)/slack/$(1).$(2).$(3).standalone.txt flow/handoff/compare_slack.py
+	$(HANDOFF_PYTHON) flow/handoff/compare_slack.py sdc-$(1)-$(2)-$(3) --reference $$(word 1,$$^) \
+	  --candidate $$(word 2,$$^) --tolerance $(HANDOFF_SDC_TOLERANCE) --config signoff/$(1).toml --mode $(2) --out $$@ > /dev/null || true
+endef
+$(foreach design,$(HANDOFF_DESIGNS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_sdc,$(design),$(mode),$(corner))))))
+
+# LIBERTY OF THE BLOCK
+# One corner a session, because with several corners loaded every view takes the slow corner's clock to output. The
+# model is then timed in a wrapper with the standalone functional constraints. Without derates and input drivers its
+# port slack must match the layout's, and with the constraints' own derates and drivers every port budget must hold
+# on it.
+define handoff_liberty
+$(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_$(1).lib: flow/handoff/liberty.tcl $(HANDOFF_DIR)/spef/$(HANDOFF_TOP).$(1).spef
+	$$(call run_logged,liberty $(1),$$(call session_env,$(HANDOFF_TOP)) CORNER=$(1) \
+	  SDC_FILE=constraints/$(HANDOFF_TOP).func.sdc SPEF_FILE=$(HANDOFF_DIR)/spef/$(HANDOFF_TOP).$(1).spef LIBERTY_FILE=$$@ \
+	  $$(OPENROAD_SESSION) flow/handoff/liberty.tcl,$(HANDOFF_WORK)/logs/liberty_$(1).log,^timing model of)
+
+$(HANDOFF_WORK)/slack/$(HANDOFF_TOP).model.$(1).%.txt: $(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_$(1).lib \
+	$(HANDOFF_DIR)/sdc/$(HANDOFF_TOP).func.$(1).sdc flow/handoff/port_slack.tcl
+	$$(call run_logged,model slack $(1),$$(call session_env,$(HANDOFF_TOP)) CORNER=$(1) VIEW=model CONDITIONS=$$* \
+	  MODEL_LIB=$$< NETLIST=$(HANDOFF_BUILD)/$(HANDOFF_TOP)/final.v SDC_IN=$(HANDOFF_DIR)/sdc/$(HANDOFF_TOP).func.$(1).sdc \
+	  SLACK_FILE=$$@ $$(STA_SESSION) flow/handoff/port_slack.tcl,$(HANDOFF_WORK)/logs/model_$(1)_$$*.log,^port slack written)
+
+$(HANDOFF_WORK)/slack/$(HANDOFF_TOP).layout.$(1).ideal.txt: $(HANDOFF_DIR)/sdc/$(HANDOFF_TOP).func.$(1).sdc flow/handoff/port_slack.tcl
+	$$(call run_logged,layout slack $(1),$$(call session_env,$(HANDOFF_TOP)) CORNER=$(1) VIEW=database CONDITIONS=ideal \
+	  SDC_IN=$$< SPEF_FILE=$(HANDOFF_DIR)/spef/$(HANDOFF_TOP).$(1).spef SLACK_FILE=$$@ \
+	  $$(OPENROAD_SESSION) flow/handoff/port_slack.tcl,$(HANDOFF_WORK)/logs/layout_$(1)_ideal.log,^port slack written)
+
+$(HANDOFF_DIR)/checks/liberty_$(1).txt: $(HANDOFF_WORK)/slack/$(HANDOFF_TOP).layout.$(1).ideal.txt \
+	$(HANDOFF_WORK)/slack/$(HANDOFF_TOP).model.$(1).ideal.txt flow/handoff/compare_slack.py
+	$(HANDOFF_PYTHON) flow/handoff/compare_slack.py liberty-$(1) --reference $$(word 1,$$^) --candidate $$(word 2,$$^) \
+	  --tolerance $(HANDOFF_MODEL_TOLERANCE) --skip $(HANDOFF_MODEL_UNBOUND) --config signoff/$(HANDOFF_TOP).toml --mode func --out $$@ > /dev/null || true
+
+$(HANDOFF_DIR)/checks/budgets_$(1).txt: $(HANDOFF_WORK)/slack/$(HANDOFF_TOP).func.$(1).sourced.txt \
+	$(HANDOFF_WORK)/slack/$(HANDOFF_TOP).model.$(1).sdc.txt flow/handoff/compare_slack.py
+	$(HANDOFF_PYTHON) flow/handoff/compare_slack.py budgets-$(1) --reference $$(word 1,$$^) --candidate $$(word 2,$$^) \
+	  --met --config signoff/$(HANDOFF_TOP).toml --mode func --out $$@ > /dev/null || true
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(corner))))
+
+# TRUNK REPORT
+# The trunk report is copied when the build has one (make trunk-report). Its absence is written into the summary.
+$(HANDOFF_DIR)/trunk/copied.txt: | handoff-inputs
+	if ls $(HANDOFF_TRUNK)/table_*.txt > /dev/null 2>&1; then \
+	  cp $(HANDOFF_TRUNK)/table_*.txt $(HANDOFF_TRUNK)/trunk_*.csv $(HANDOFF_DIR)/trunk/ && \
+	  echo "trunk report: copied from $(HANDOFF_TRUNK)" > $@; \
+	else echo "trunk report: not handed off, $(HANDOFF_TRUNK) holds no table" > $@; fi
+
+# VIEWS AND CHECKS
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES) lef/$(HANDOFF_TOP).lef trunk/copied.txt \
+	$(foreach corner,$(HANDOFF_CORNERS),lib/$(HANDOFF_TOP)_$(corner).lib) \
+	$(foreach design,$(HANDOFF_DESIGNS),$(foreach corner,$(HANDOFF_CORNERS),spef/$(design).$(corner).spef \
+	  $(foreach mode,$(HANDOFF_MODES),sdc/$(design).$(mode).$(corner).sdc))))
+HANDOFF_CHECKS := $(addprefix $(HANDOFF_DIR)/checks/,abstract.txt \
+	$(foreach corner,$(HANDOFF_CORNERS),liberty_$(corner).txt budgets_$(corner).txt) \
+	$(foreach design,$(HANDOFF_DESIGNS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  sdc_$(design)_$(mode)_$(corner).txt))))
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# A check writes its result and its verdict line whether it passes or not, and the summary counts the verdicts, so
+# every check runs even when an earlier one failed.
+handoff-checks: $(HANDOFF_CHECKS) $(HANDOFF_VIEWS)
+	@{ for check in $(HANDOFF_CHECKS); do \
+	    tail -n 1 $$check 2>/dev/null | grep -E ': (PASS|FAIL)' || echo "$$(basename $$check .txt): FAIL (no result)"; \
+	  done; cat $(HANDOFF_DIR)/trunk/copied.txt; } > $(HANDOFF_DIR)/checks/summary.txt; \
+	failed=$$(grep -c -E ': FAIL' $(HANDOFF_DIR)/checks/summary.txt); \
+	echo "$$failed failed" >> $(HANDOFF_DIR)/checks/summary.txt; \
+	test $$failed -eq 0 || { cat $(HANDOFF_DIR)/checks/summary.txt; exit 1; }
+
+# SELF-TEST
+# A bad abstract (a pin on the wrong edge and out of order, a missing pin, a TopMetal2 shape, no VSS, layers left
+# open, an unknown statement) and a drifted slack dump must both be refused.
+handoff-selftest:
+	@mkdir -p $(HANDOFF_WORK)/selftest
+	@if tclsh flow/handoff/check_abstract.tcl tests/cases/handoff_abstract_bad.lef tests/cases/handoff_abstract_bad.pins \
+	  $(HANDOFF_WORK)/selftest/abstract.txt > /dev/null; then echo "handoff-selftest: FAIL (a bad abstract passed)"; exit 1; fi
+	@for pattern in 'unparsed line' 'north edge' 'not in the abstract' 'not after' 'TopMetal2' 'no supply pin VSS' \
+	  'no obstruction on Metal2'; do \
+	  grep -q "$$pattern" $(HANDOFF_WORK)/selftest/abstract.txt || { echo "handoff-selftest: FAIL (no '$$pattern')"; exit 1; }; done
+	@if $(HANDOFF_PYTHON) flow/handoff/compare_slack.py selftest --reference tests/cases/handoff_slack_reference.txt \
+	  --candidate tests/cases/handoff_slack_drifted.txt --tolerance $(HANDOFF_SDC_TOLERANCE) --met \
+	  --config signoff/$(HANDOFF_TOP).toml --mode func --out $(HANDOFF_WORK)/selftest/slack.txt > /dev/null; then \
+	  echo "handoff-selftest: FAIL (a drifted slack dump passed)"; exit 1; fi
+	@for pattern in 'no end line' 'adc0_data\[1\] setup' 'bb0_valid hold: constrained in one view only' \
+	  'budget agc\* output: setup slack'; do \
+	  grep -q "$$pattern" $(HANDOFF_WORK)/selftest/slack.txt || { echo "handoff-selftest: FAIL (no '$$pattern')"; exit 1; }; done
+	@echo "handoff-selftest: PASS"
