@@ -117,6 +117,43 @@ foreach net_name $unrepaired {
 if {[llength $unrepaired] > 0} {
   puts "nets left out of electrical repair (RSZ-0074): $unrepaired"
 }
+
+# MACRO OUTPUTS
+# repair_design leaves a capacitance violation at an SRAM output pin (a table's A_DOUT[35] at 70 fF against 64 fF,
+# driving a repeater 300 um away), so such a pin gets a buffer of its own, which then drives the old wire.
+report_check_types -max_capacitance -violators > $reports/eco_capacitance.txt
+set input [open $reports/eco_capacitance.txt]
+set lines [split [read $input] \n]
+close $input
+set macro_buffers 0
+foreach line $lines {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {![[[$iterm getInst] getMaster] isBlock] || [info exists buffered($pin_name)]} {
+    continue
+  }
+  set buffered($pin_name) 1
+  set loads {}
+  foreach load [[$iterm getNet] getITerms] {
+    if {$load ne $iterm && [$load isInputSignal]} {
+      lappend loads [$load getName]
+    }
+  }
+  set buffer_name macro_output_[incr macro_buffers]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name $buffer_name -net_name ${buffer_name}_net
+  # the pin's net now holds the pin and the new buffer alone
+  foreach load [[$iterm getNet] getITerms] {
+    if {$load ne $iterm} {
+      set buffer [$load getInst]
+    }
+  }
+  lassign [$iterm getAvgXY] ok x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+puts "buffers at macro output pins over their capacitance: $macro_buffers"
 puts "repair done: [elapsed]"
 
 # LEGALIZE NEW AND RESIZED CELLS

@@ -51,5 +51,8 @@ if via_cells == 0:
     errors += 1
 if errors:
     sys.exit(f"gds: {errors} errors")
-output.write(out_file)
+# The stream carries no date, so that a rebuild of the same layout gives the same file.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+output.write(out_file, save_options)
 print(f"gds: wrote {out_file}")
