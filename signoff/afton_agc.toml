@@ -35,6 +35,15 @@ sdc = ["constraints/afton_agc.func.sdc"]
 name = "shift"
 sdc = ["constraints/afton_agc.shift.sdc"]
 
+# DRC DECKS
+# The extra deck's latch-up rules (LU.c, LU.c1) did not finish in over two hours in either of two top runs. Their step
+# NAct.ext_interacting(Abut_PWell_Tie) grows about 5.6 times with each doubling of the width of a full-height window
+# (1.8 s at 125 um, 364 s at 1,000 um), because each substrate-tie strip runs the whole die in one polygon, so the
+# 5.1 mm top would take about six hours. The top runs the main rules as a release does, and each chain runs every
+# rule in its own sign-off.
+[decks]
+extra_rules = false
+
 # POWER
 # Power is taken over the sustained stream of all four chains, between the two times that the workload run prints.
 [power]
