@@ -623,6 +623,27 @@ proc leaf_driver {net} {
   return [$driver getInst]
 }
 
+# A chain's two trees differ in mean latency (the latency files), and the gates reach both of its pins alike, which
+# left the block's clk_smp skew at 0.660 ns with the histogram tree 0.24 ns later. The pin of the shallower tree is
+# delayed ahead of its pin buffer until the chain's two figures agree within half a buffer.
+set pin_branches {}
+sta::worst_slack_cmd max
+foreach index {0 1 2 3} {
+  set late [expr {$chain_latency(slow,clk_histogram) > $chain_latency(slow,clk_canceller) ? "histogram" : "canceller"}]
+  set early [expr {$late eq "histogram" ? "canceller" : "histogram"}]
+  set name chain_pin_$early$index
+  lappend pin_branches $name
+  set pins($name) [list u_chain$index/clk_$early]
+  set target($name) [expr {[arrival u_chain$index/clk_$late slow] + $chain_latency(slow,clk_$late) \
+    - $chain_latency(slow,clk_$early)}]
+  set loads($name) [list [[find_cell clock_pin_$early$index] findITerm A]]
+}
+balance $pin_branches nearest
+foreach name $pin_branches {
+  puts [format "%s: %d delay buffers, %.3f ns against %.3f ns at slow" $name $delay_count($name) \
+    [lindex [spread $pins($name)] 1] $target($name)]
+}
+
 # Every top register and table clock pin is brought to the middle of the eight chain figures.
 sta::worst_slack_cmd max
 set figures {}
@@ -738,6 +759,17 @@ if {[file exists $::env(FLOW_DIR)/cts_repair.tcl]} {
   detailed_placement
   check_placement -verbose
 }
+
+# SHIFT HOLD AT THE APB INPUTS
+# In shift every port budget counts from scan_clk's mean arrival over the whole block, and the pclk registers stand
+# about 0.35 ns behind it, so apb_penable missed hold by 0.013 ns at fast in the flat view. Their hold is repaired
+# here as if the inputs changed 0.4 ns before pclk's mean arrival, and the constraints are then read again.
+set apb_inputs [get_ports apb_* -filter "direction == input"]
+set_input_delay {*}[at_mean_arrival pclk] -min -0.4 $apb_inputs
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+read_constraints
 
 # CLOCK REPORT
 estimate_parasitics -placement
