@@ -180,9 +180,9 @@ check-floorplan-selftest:
 SIGNOFF_OUT := build/signoff
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-OWN_CHECKS := flat-timing trunk-report clock-slew scan-shift four-state topmetal2 utilization
+OWN_CHECKS := flat-timing trunk-report clock-slew scan-shift four-state topmetal2 utilization extra-drc
 LAYOUT_SELFTESTS := flat-timing-selftest trunk-report-selftest clock-slew-selftest scan-shift-selftest
-CHECK_SELFTESTS := four-state-selftest topmetal2-selftest utilization-selftest
+CHECK_SELFTESTS := four-state-selftest topmetal2-selftest utilization-selftest extra-drc-selftest
 SIGNOFF_STEPS := signoff-chain signoff-agc $(OWN_CHECKS) $(LAYOUT_SELFTESTS)
 
 signoff-chain: gds-chain abstract-chain

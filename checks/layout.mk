@@ -3,8 +3,11 @@ TOPMETAL2_LAYOUTS ?= build/afton_agc/final.gds build/afton_chain/final.gds
 UTILIZATION_CHAIN_DATABASE ?= build/afton_chain/final.odb
 UTILIZATION_TOP_DATABASE ?= build/afton_agc/final.odb
 TOPMETAL2_CASES := tests/cases/topmetal2_wide_pair.gds tests/cases/topmetal2_narrow_pair.gds
+EXTRA_DRC_GDS ?= build/afton_agc/final.gds
+EXTRA_DRC_JOBS ?= 6
+EXTRA_DRC_CASES := tests/cases/extra_drc_bad.gds tests/cases/extra_drc_edges.gds
 
-.PHONY: topmetal2 topmetal2-selftest utilization utilization-selftest
+.PHONY: topmetal2 topmetal2-selftest utilization utilization-selftest extra-drc extra-drc-selftest
 
 # A run that ends without its verdict line (a crash, a killed tool) is a failure too.
 layout_verdict = status=$${PIPESTATUS[0]}; \
@@ -56,3 +59,43 @@ utilization-selftest:
 		> build/checks/utilization/selftest/missing.log 2>&1; then echo "utilization passed a missing database"; exit 1; fi
 	grep -F 'utilization: FAIL (cannot run' build/checks/utilization/selftest/missing.log
 	echo "utilization refused the bad top and the missing database as expected"
+
+# EXTRA DRC
+# The kit's extra rules at the top, run in full-height windows because the latch-up rules do not finish on whole rows.
+extra-drc:
+	mkdir -p build/checks/extra_drc
+	$(LAYOUT_PYTHON) checks/extra_drc.py --out build/checks/extra_drc --jobs $(EXTRA_DRC_JOBS) $(EXTRA_DRC_GDS) 2>&1 \
+		| tee build/checks/extra_drc/extra_drc.log; \
+	$(call layout_verdict,extra_drc,build/checks/extra_drc/extra_drc.log)
+
+$(EXTRA_DRC_CASES) &: tests/cases/extra_drc_cases.py
+	$(LAYOUT_PYTHON) tests/cases/extra_drc_cases.py tests/cases
+
+# Windows of 30 um with 5 um of overlap cut both 90 um cases in three. The clean case has a 0.03 um2 Metal1 piece in
+# the first window's overlap, which must not be counted.
+extra_drc_selftest = $(LAYOUT_PYTHON) checks/extra_drc.py --out build/checks/extra_drc/selftest/$(1) --window 30 --overlap 5 \
+	--jobs 3 $(2) > build/checks/extra_drc/selftest/$(1).log 2>&1
+
+extra-drc-selftest: $(EXTRA_DRC_CASES)
+	mkdir -p build/checks/extra_drc/selftest
+	if $(call extra_drc_selftest,bad,tests/cases/extra_drc_bad.gds); then echo "extra_drc passed the bad layout"; exit 1; fi
+	grep -F 'extra_drc: FAIL (3 markers: M2.d 1, M4.d 2)' build/checks/extra_drc/selftest/bad.log
+	$(call extra_drc_selftest,edges,tests/cases/extra_drc_edges.gds) || { echo "extra_drc failed the clean layout"; exit 1; }
+	grep -F 'extra_drc: PASS (3 windows, ' build/checks/extra_drc/selftest/edges.log
+	grep -E '^ +0( +[-0-9.]+){5} +1 +0 +0  done$$' build/checks/extra_drc/selftest/edges/extra_drc.txt
+	if $(call extra_drc_selftest,missing_deck,--deck build/checks/extra_drc/selftest/missing.drc tests/cases/extra_drc_edges.gds); \
+		then echo "extra_drc passed without a deck"; exit 1; fi
+	grep -F 'extra_drc: FAIL (cannot run: deck' build/checks/extra_drc/selftest/missing_deck.log
+	if $(call extra_drc_selftest,crash,--deck tests/cases/extra_drc_crash.drc tests/cases/extra_drc_edges.gds); \
+		then echo "extra_drc passed a crashed deck"; exit 1; fi
+	grep -F 'window 0: klayout exit status 1' build/checks/extra_drc/selftest/crash.log
+	if $(call extra_drc_selftest,slow,--deck tests/cases/extra_drc_slow.drc --timeout 3 tests/cases/extra_drc_edges.gds); \
+		then echo "extra_drc passed a window that timed out"; exit 1; fi
+	grep -F 'window 0: timed out after 3 s' build/checks/extra_drc/selftest/slow.log
+	if $(call extra_drc_selftest,no_report,--deck tests/cases/extra_drc_no_report.drc tests/cases/extra_drc_edges.gds); \
+		then echo "extra_drc passed without a report"; exit 1; fi
+	grep -F 'window 0: no report' build/checks/extra_drc/selftest/no_report.log
+	if $(call extra_drc_selftest,cut_report,--deck tests/cases/extra_drc_cut_report.drc tests/cases/extra_drc_edges.gds); \
+		then echo "extra_drc passed a cut report"; exit 1; fi
+	grep -F 'window 0: unreadable report' build/checks/extra_drc/selftest/cut_report.log
+	echo "extra_drc refused every bad layout, deck and report as expected"
