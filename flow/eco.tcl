@@ -119,39 +119,47 @@ if {[llength $unrepaired] > 0} {
 }
 
 # MACRO OUTPUTS
-# repair_design leaves a capacitance violation at an SRAM output pin (a table's A_DOUT[35] at 70 fF against 64 fF,
-# driving a repeater 300 um away), so such a pin gets a buffer of its own, which then drives the old wire.
-report_check_types -max_capacitance -violators > $reports/eco_capacitance.txt
-set input [open $reports/eco_capacitance.txt]
-set lines [split [read $input] \n]
-close $input
+# repair_design leaves SRAM output pins alone, and sign-off's slow corner reads 1.12 times this extraction's wire
+# capacitance (a table's A_DOUT[35] at 71.66 fF against its 64 fF, 64.9 fF here). Every SRAM output pin whose load,
+# so scaled, comes within 2% of the limit gets a buffer of its own, which then drives the old wire.
+set sram_output_limit 0.064
 set macro_buffers 0
-foreach line $lines {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [lsearch -exact $sram_macros [[$inst getMaster] getName]] < 0} {
     continue
   }
-  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-  if {![[[$iterm getInst] getMaster] isBlock] || [info exists buffered($pin_name)]} {
-    continue
-  }
-  set buffered($pin_name) 1
-  set loads {}
-  foreach load [[$iterm getNet] getITerms] {
-    if {$load ne $iterm && [$load isInputSignal]} {
-      lappend loads [$load getName]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
     }
-  }
-  set buffer_name macro_output_[incr macro_buffers]
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name $buffer_name -net_name ${buffer_name}_net
-  # the pin's net now holds the pin and the new buffer alone
-  foreach load [[$iterm getNet] getITerms] {
-    if {$load ne $iterm} {
-      set buffer [$load getInst]
+    utl::teeStringBegin
+    report_net -digits 5 [string map {\\ ""} [[$iterm getNet] getName]]
+    set text [utl::teeStringEnd]
+    if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> capacitance]} {
+      utl::error FLW 135 "no capacitance for the net of [$iterm getName]"
     }
+    if {1.12 * $capacitance < 0.98 * $sram_output_limit} {
+      continue
+    }
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load ne $iterm && [$load isInputSignal]} {
+        lappend loads [$load getName]
+      }
+    }
+    set buffer_name macro_output_[incr macro_buffers]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name $buffer_name -net_name ${buffer_name}_net
+    # the pin's net now holds the pin and the new buffer alone
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load ne $iterm} {
+        set buffer [$load getInst]
+      }
+    }
+    lassign [$iterm getAvgXY] ok x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: %.1f fF, buffered" [$iterm getName] [expr {1e3 * $capacitance}]]
   }
-  lassign [$iterm getAvgXY] ok x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
 }
 puts "buffers at macro output pins over their capacitance: $macro_buffers"
 puts "repair done: [elapsed]"
