@@ -225,36 +225,170 @@ Second review
        residual spur after convergence. Other ``mu`` values are met only in
        the runs that start from random register contents.
 
+Floorplan revision review
+-------------------------
+
+The revised outline (chains on half strap pitches, the north strip and the
+grid per chain, ``doc/plan.rst``) was reviewed against the requirements by a
+reviewer who was given only the requirements and the revised section of the
+plan, and who worked the arithmetic through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The 221-row chain core (1,084.0 x 835.38 um) holds 905,552 um2, 1,619
+       um2 short of the 907,171 um2 that 52% asks for, so utilization starts
+       at 52.13%, and neither the chain width nor the center is a whole
+       number of sites.
+     - minor
+     - None. The floorplan takes the nearest row, and the floorplan check
+       holds utilization to 52% within one point. The rows stop on the last
+       whole site.
+     - ``make check-floorplan`` in CI (52.13%), and the chain's whole run
+   * - F2
+     - The plan said that the area ceiling left room for two more strip rows,
+       but the ratio binds first: at 5,135.52 um the die may grow by 5.54 um
+       at most.
+     - moderate
+     - The plan now says that one more row fits and no more.
+     - ``doc/plan.rst``, the outline goals of the top's whole run
+   * - F3
+     - The outline figures were recomputed and agree. The east margin is 5.12
+       um, not 4.8 um, because the core's east edge is rounded to a site.
+     - minor
+     - None.
+     - the top's floorplan log
+   * - F4
+     - The plan said that the center keeps ``u_chain2`` on a half pitch, but
+       it stands on a whole pitch from ``u_chain0``, and the table fit in the
+       center was not shown.
+     - minor
+     - The plan now gives the table (596.48 um) and its two 50 um side gaps
+       in the 711.20 um center, and says that ``u_chain2`` stands on the
+       pitch.
+     - ``doc/plan.rst``, the top's floorplan log
+   * - F5
+     - The halo takes two rows above each chain and also two below it, so the
+       band has 41 rows of cells under the chains, not 43.
+     - minor
+     - The plan now counts both.
+     - ``doc/plan.rst``
+   * - F6
+     - Straps at the channel middles, where two chains' offsets meet, could
+       come too close or leave a strap with no chain pin under it.
+     - minor
+     - None needed: the nearest same-net straps across a channel are 38.4 or
+       115.2 um apart, and a strap without a chain pin is fed through the
+       rails.
+     - grid stage (every chain strap pin met on its track, 224 joins), top
+       DRC
+   * - F7
+     - The boundaries between the band regions of ``u_chain1`` and
+       ``u_chain2`` and the center were not defined, so a center strap could
+       land within TopMetal1 spacing of a band strap of the other net.
+     - serious
+     - The band regions end at the chains' outer edges and the center region
+       runs from ``u_chain1``'s east edge to ``u_chain2``'s west edge with
+       its own offset. The nearest straps across each boundary are 111 and 73
+       um apart.
+     - grid stage, top DRC and LVS in the whole run
+   * - F8
+     - How one grid per chain is drawn was not stated, and pdngen may not
+       accept it.
+     - moderate
+     - Each region is a voltage domain with the same nets and a grid of its
+       own.
+     - grid stage (pdngen with nine regions and the table grid),
+       ``check_power_grid`` in the flow's gate
+   * - F9
+     - The strip's straps are short and may not be met by the chip's
+       TopMetal2, so the strip may be fed only through joins to the chain
+       pins, which the top's analysis might see as floating.
+     - serious
+     - Every strip strap is joined to the chain's strap pin below it, and the
+       top's own TopMetal1 straps are its supply pins.
+     - ``check_power_grid`` at placement (every shape connected), the top's
+       IR check
+   * - F10
+     - The strip's current and rail drop are small, and it has no Metal5,
+       against the plan's three layers everywhere.
+     - minor
+     - None.
+     - the top's IR check
+   * - F11
+     - The IR split between the levels does not state where the chip feeds
+       the straps, so part of the drop along a chain strap may fall between
+       the two levels.
+     - moderate
+     - Open: both levels are analysed from ideal supplies on their TopMetal1
+       pins, and the chip's TopMetal2 pitch is an integration assumption
+       (``doc/integration.rst``).
+     - the IR checks of both whole runs, from their pins
+   * - F12
+     - The Metal5 pitch under the chain SRAMs' supply pins was not shown for
+       the two-port SRAM.
+     - minor
+     - None: the chain's grid reaches every SRAM supply pin.
+     - the chain's grid check
+   * - F13
+     - North and south pin counts fit their edges.
+     - minor
+     - None.
+     - pin stage, pin-side check in CI
+   * - F14
+     - The west pins must sit in the band's height beside ``u_chain0``.
+     - minor
+     - None: the pin orders place them there.
+     - pin stage, pin-side check in CI
+   * - F15
+     - The band's 60% track share had no budget in the revised section, and
+       could break with more nets or widened clock spacing.
+     - moderate
+     - The plan's earlier count stands (about 340 nets at the busiest cut),
+       and the utilization check counts every cut of the final top.
+     - ``make utilization`` on the final top
+   * - F16
+     - The block draws no TopMetal2.
+     - minor
+     - None.
+     - ``make topmetal2``
+
 Results
 -------
 
 Every testbench run named in the tables passed at commit ``f0f745c``, at both
 levels (``signoff run ... --only bench`` inside the whole runs of
-``runs/first_signoff.rst``), and again at ``b4ddd55`` inside the whole runs
-of ``runs/second_pass.rst``. The flow rows below are from the second pass
-(``b4ddd55``), with the first pass's figure where it differs.
+``runs/first_signoff.rst``), again at ``b4ddd55`` inside the whole runs of
+``runs/second_pass.rst``, and in the whole runs of the closure build
+(``runs/closure.rst``), which pass at both levels. The flow rows below are
+from the closure build, with earlier figures where they differ.
 
-- R5: the band routed with no overflow and no router violation, but the
-  busiest cut holds 451 nets on the final top, 65.1% of the tracks against
-  60% (``make utilization``), in both passes. Open.
-- R9: on the first pass every SRAM clock pin was earlier than its capture
-  registers (1.44 ns at the latest ``B_CLK`` against 1.85 ns, slow), and no
-  histogram read path was among the setup misses. The second pass took the
-  tree builder's delay buffers off the SRAM tree, which put the SRAM pins
-  about 1 ns ahead and broke the whole top's skew (R10). No histogram read
-  path misses in either pass. The sibling-leaf structure itself was not
-  built. At the top the table clock pins are delayed up to the earliest
-  reference register, and no table read path misses.
-- R10: the chain's tree levels the ``clk_histogram`` register groups and pads
-  its root, and the two clocks' mean register arrivals came out 1.57 and
-  1.76 ns after routing (1.53 and 1.60 ns on the first pass). The trunk
-  report splits each tap into canceller and histogram. The total ``clk_smp``
-  skew is 1.199 ns against 0.6 (0.617 ns on the first pass), from the SRAM
-  clock pins of R9. Open.
-- R11: the chain's utilization is 61.9% of the core less the SRAMs after
-  routing, from 51.9% at the floorplan.
-- R12: hold into the table pins passes on the second pass, which repairs hold
-  to 0.1 ns of margin at global route. The top's worst func hold is +0.030 ns
-  at fast, on another path. On the first pass ``A_DIN[44]`` missed by 13 ps
-  at fast.
+- R5: the busiest band cut holds 408 nets on the final top, 58.9% of the
+  Metal3 and Metal5 tracks (``make utilization``); it held 451 (65.1%) and
+  439 (63.3%) on the earlier outline.
+- R9: the chain's SRAM clock pins stand level with their registers again, as
+  the block's ``clk_smp`` skew counts them, and their write data's hold at
+  slow is met by the ECO stage from the routed wires' extraction (27 hold
+  buffers; -0.004 ns in sign-off before it). No histogram or table read path
+  misses setup.
+- R10: the chain's tree levels the ``clk_histogram`` register groups, with
+  each levelling buffer placed among its loads, and the top delays each
+  chain's shallower clock pin to the other pin's figure. The total
+  ``clk_smp`` skew over the top and all four chains is 0.557 ns at slow and
+  0.293 ns at fast (``make trunk-report``), from 1.102 ns on the third top
+  build and 0.660 ns on the first closure build.
+- R11: the chain's utilization is 63.2% of the core less the SRAMs after
+  routing (``make utilization``), from 52.13% at the floorplan.
+- R12: hold into the table pins passes; the top's worst func hold is
+  +0.092 ns at fast, on another path.
 - R13: the top routed with no overflow at the side gaps and no violation.
+- F1 to F16: the grid stage met every chain strap pin (224 joins), the top's
+  DRC (main rules), LVS and IR checks pass, and both outline goals are met
+  (4.977 to 1, 5,299,549 um2). F11 stays open as an integration assumption.

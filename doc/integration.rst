@@ -1,7 +1,7 @@
 Afton-AGC integration notes
 ===========================
 
-``afton_agc`` is one hard block, a strip of 4,981.92 x 1,047.06 um, placed
+``afton_agc`` is one hard block, a strip of 5,135.52 x 1,031.94 um, placed
 between the four ADCs and the baseband demodulator. It holds four copies of the
 hardened chain ``afton_chain`` (``u_chain0`` to ``u_chain3``, west to east) and
 the top logic in a center region and a band along the south edge. The ports and registers
@@ -79,22 +79,21 @@ shape, no VSS, open layers and an unknown statement, and a slack dump that has
 drifted, lost a constraint, missed a budget and lost its end line
 (``tests/cases/handoff_*``).
 
-Results on the third top build
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results on the closure build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We ran ``make handoff`` on a copy of the third top build and the second
-pass's chain (``runs/third_top.rst``), and every check passed:
+We ran ``make handoff`` on the closure build (``runs/closure.rst``), and all 19
+checks passed:
 
-- The abstract has 585 signal pins, each on its edge and in its order, 221
-  VDD and 234 VSS rectangles on TopMetal1, and nothing on TopVia2 or
-  TopMetal2.
+- The abstract has 585 signal pins, each on its edge and in its order, supply
+  pins VDD and VSS on TopMetal1, and nothing on TopVia2 or TopMetal2.
 - All 12 standalone files (two levels, two modes, three corners) give the
   sourced files' port slack within 0.1 ps.
 - Without derates and input drivers the Liberty gives the layout's port slack
-  within 0.1 ps at the inputs and 5.4 ps at the outputs, at all three corners.
+  within 2.4 ps at all three corners.
 - With derates and drivers the Liberty is optimistic at the inputs by up to
-  0.42 ns of setup and 0.31 ns of hold at slow (0.17 and 0.13 ns at fast), and
-  within 21 ps at the outputs.
+  0.49 ns of setup and 0.32 ns of hold at slow (``apb_*``), and within 21 ps at
+  the outputs.
 
 The worst port slack per budget, from the layout with the committed
 constraints and from the Liberty with the standalone ones, in ns:
@@ -103,13 +102,13 @@ constraints and from the Liberty with the standalone ones, in ns:
 Ports                 Budget      Setup slow        Hold slow         Setup fast        Hold fast
                                   layout / model    layout / model    layout / model    layout / model
 ====================  ==========  ================  ================  ================  ================
-``adc*``              0.4 / 3.3   2.678 / 2.757     0.473 / 0.588     3.392 / 3.428     0.353 / 0.401
-``bb*``               3.7         2.735 / 2.753     0.334 / 0.318     3.084 / 3.090     0.146 / 0.141
-``agc*``              2.9         2.970 / 2.988     0.345 / 0.329     3.679 / 3.685     0.124 / 0.120
-``apb_*`` inputs      0 / 8.0     7.245 / 7.668     0.566 / 0.831     10.071 / 10.238   0.167 / 0.281
-``apb_*`` outputs     8.0         10.735 / 10.755   0.662 / 0.648     11.385 / 11.392   0.224 / 0.220
-``scan_in*``          0 / 1.0     2.581 / 2.788     0.360 / 0.501     4.781 / 4.861     0.084 / 0.142
-``scan_out*``         1.0         2.359 / 2.379     0.714 / 0.700     4.497 / 4.507     0.241 / 0.238
+``adc*``              0.4 / 3.3   2.764 / 2.868     0.424 / 0.537     3.402 / 3.448     0.337 / 0.386
+``bb*``               3.7         2.508 / 2.526     0.493 / 0.476     2.994 / 3.000     0.200 / 0.195
+``agc*``              2.9         3.069 / 3.087     0.369 / 0.352     3.745 / 3.751     0.129 / 0.124
+``apb_*`` inputs      0 / 8.0     5.829 / 6.322     1.218 / 1.542     9.451 / 9.648     0.454 / 0.588
+``apb_*`` outputs     8.0         10.698 / 10.719   0.580 / 0.563     11.374 / 11.382   0.194 / 0.189
+``scan_in*``          0 / 1.0     3.069 / 3.251     0.308 / 0.496     4.898 / 4.981     0.088 / 0.159
+``scan_out*``         1.0         2.883 / 2.902     0.839 / 0.823     4.682 / 4.688     0.285 / 0.281
 ====================  ==========  ================  ================  ================  ================
 
 Notes on the views
@@ -236,7 +235,9 @@ Port                       Functional mode (func)     Scan shift (shift)
 ``scan_in``, ``scan_out``  unused                     ten chains
 =========================  =========================  =========================
 
-In shift every regional clock gate is open through its test enable. The
-chains are listed in ``doc/interface.rst``, and their lengths come from the
-stitched netlist. Only the functional and shift modes are timed. A capture
+In shift every regional clock gate is open through its test enable. The shift
+mode times ``scan_en`` as an input against ``scan_clk`` with the scan ports'
+budget (10 ns outside the block), so its edges into and out of shift meet
+setup and hold at every scan flop and gate. The chains are listed in
+``doc/interface.rst``, and their lengths come from the stitched netlist. Only the functional and shift modes are timed. A capture
 cycle on ``scan_clk`` is not one of the signed-off modes.

@@ -126,7 +126,8 @@ edge as the sample that they belong to.
   sample of a window. ``power`` then holds its value until the next result.
 - ``hist_count`` and ``hist_saturated`` are valid at most 6 edges after
   ``hist_read`` and ``hist_address`` are first captured, and stay valid while
-  both stay unchanged.
+  both stay unchanged. While ``hist_read`` is captured low they hold their
+  value, also across a change of ``hist_address`` and after a reset.
 - While ``hist_clear`` is captured high, the bin at ``hist_address`` captured
   with it is written to zero in all four banks, one bin a cycle. A clear is
   never requested while the chain runs or is draining.

@@ -788,6 +788,33 @@ two 50 um side gaps and keeps ``u_chain2`` on the strap pitch, 47 x 38.4 -
 - The chains' 4 um halo takes two rows above each chain and two below, so the
   band holds 41 rows of cells under the chains and 43 elsewhere.
 
+As built
+~~~~~~~~
+
+The closure build (``runs/closure.rst``) measured the floorplan, grid and
+clock tree against the plan as follows.
+
+==========================================  ====================  ============================
+Quantity                                    Planned               Closure build
+==========================================  ====================  ============================
+top die                                     5:1, 5,400,000 um2    5,135.52 x 1,031.94 um,
+                                                                  4.976 to 1, 5,299,549 um2
+chain die                                   935,000 um2 at most   1,093.60 x 842.94 um,
+                                                                  921,839 um2
+partition utilization, floorplan and final  52%                   52.13% and 63.21%
+band nets at the busiest cut                340, 60% at most      408, 58.9%
+IR drop, chain, VDD and VSS                 1.5% each             0.068% and 0.078%
+IR drop, top, VDD and VSS                   1.5% each             0.321% and 0.302%
+``clk_smp`` insertion, slow                 5.1 ns at most        3.384 to 3.941 ns
+``clk_smp`` skew, slow and fast             0.6 ns at most        0.557 and 0.293 ns
+``pclk`` skew, slow and fast                0.8 ns at most        0.153 and 0.061 ns
+gated share of ``clk_smp`` flops            75% at least          90.0%
+==========================================  ====================  ============================
+
+The IR figures are sign-off's static drop from ideal supplies on each level's
+TopMetal1 pins, and the clock figures come from ``make trunk-report`` in the
+flat view of the top and all four chains.
+
 Sizes from the first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -944,9 +971,11 @@ latch is needed.
 9                      the top's ``pclk`` flops                100
 =====================  ======================================  ==================
 
-- In the shift mode ``scan_mode`` and ``scan_en`` are 1 by case analysis. Both
-  roots then take ``scan_clk`` (40 ns), and every gate is open through its
-  test enable. In the functional mode both are 0.
+- In the shift mode ``scan_mode`` is 1 by case analysis, and ``scan_en`` is
+  an input timed against ``scan_clk`` with the scan ports' budget (10 ns at
+  the top, 15 ns at the chain's pins). Both roots then take ``scan_clk``
+  (40 ns), and every gate is open through its test enable while ``scan_en``
+  is high. In the functional mode both are 0.
 - Chains are stitched by position after placement. Hold buffers are expected
   on shift paths between leaf groups.
 - No chain ends on a synchronizer's first stage. Each synchronizer's stages
@@ -972,12 +1001,14 @@ Run                     Checks
                         bias (S6). Prints ``FIGURE lms_loop_cycles`` from an input impulse (6 at most,
                         5 expected).
 ``+test=agc``           clip in mid-window and in the last running cycle, power steps, chains started
-                        at different times, one chain stopped with a high result (R3, R6, S2, S3).
+                        at different times, one chain stopped with a high result (R3, R6, S2, S3),
+                        every ``window_log2`` on every chain, and the step-up rule for each chain.
                         Prints ``FIGURE agc_loop_cycles`` (10 at most, 8 expected).
 ``+test=gating``        each chain stopped mid-burst for 2,000 cycles and restarted, with a
                         period-21 spur and a table access in the gap (R1, R8, S1, S4)
-``+test=histogram``     per-lane patterns A A, A B A, A B C A, A B A B, counts near 65535, one lane
-                        past saturation, clear and readout (R2, R7)
+``+test=histogram``     per-lane patterns A A, A B A, A B C A, A B A B, every lane through 65534 and
+                        65535 to past saturation against the model, all four lanes saturating one bin
+                        together, clear and readout (R2, R7)
 ``+test=apb``           every register, unlisted addresses, each refused access of the interface's
                         outcomes, back-to-back accesses
 ``+test=nco``           table writes and reads, period, NCO steps and rotation, row counter running
@@ -987,6 +1018,9 @@ Run                     Checks
                         access in the first cycle after it ends (R4, S5)
 ``+test=reset_apb``     the same for ``presetn`` alone, at 8 ``pclk`` cycles
 ``+test=reset_both``    both resets together at their minimum lengths, released in either order
+``afton_chain_tb``      the chain alone, ``+test=readout``: a readout held while the chain collects,
+                        ``hist_read`` dropped with the address changed, and a one-edge ``rst_n`` with
+                        ``hist_read`` low, against the chain's pin rules in ``doc/interface.rst``
 ======================  ===============================================================================
 
 Mutants and coverage are run by the sign-off command on the same runs, mutants

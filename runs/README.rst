@@ -31,6 +31,10 @@ chain, no sg13g2_buf_1 (trial)         GDS              +0.223    0.00      -0.0
 chain, and a second hold repair        GDS              +0.247    0.00      +0.028   0           --     --               ``second_pass.rst``
 chain, and leaf buffers at loads       GDS              +0.419    0.00      +0.053   0           --     --               ``second_pass.rst``
 top, third build (sign-off)            GDS              +0.065    0.00      +0.015   0           4+     4,172,357        ``third_top.rst``
+top, 5:1 outline, first placement      clock tree       -1.937    -3.65     +0.041   --          --     --               ``closure.rst``
+chain, closure build (sign-off)        GDS              +0.259    0.00      +0.057   0           0      --               ``closure.rst``
+top, closure build (sign-off)          GDS              +0.073    0.00      +0.026   0           0      5,299,549 (die)  ``closure.rst``
+top, closure build, pin delays, ECO     GDS              +0.257    0.00      +0.027   0           0      5,299,549 (die)  ``closure.rst``
 =====================================  ===============  ========  ========  =======  ==========  =====  ===============  ==========================
 
 The top's placement reads the chain's views, which were written from the
