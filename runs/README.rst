@@ -34,7 +34,7 @@ top, third build (sign-off)            GDS              +0.065    0.00      +0.0
 top, 5:1 outline, first placement      clock tree       -1.937    -3.65     +0.041   --          --     --               ``closure.rst``
 chain, closure build (sign-off)        GDS              +0.259    0.00      +0.057   0           0      --               ``closure.rst``
 top, closure build (sign-off)          GDS              +0.073    0.00      +0.026   0           0      5,299,549 (die)  ``closure.rst``
-top, closure build, pin delays, ECO     GDS              +0.257    0.00      +0.027   0           0      5,299,549 (die)  ``closure.rst``
+top, closure, pin delays, ECO          GDS              +0.257    0.00      +0.027   0           0      5,299,549 (die)  ``closure.rst``
 =====================================  ===============  ========  ========  =======  ==========  =====  ===============  ==========================
 
 The top's placement reads the chain's views, which were written from the

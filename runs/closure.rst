@@ -136,20 +136,20 @@ The top's whole run gives SIGNOFF PASS with the kit's main DRC rules
   within 2% of 64 fF. On the last build it buffered ``A_DOUT[35]`` (64.9 fF
   in the flow's extraction) and left the chain unchanged.
 
-=================================  ==================  ==================
-Figure                             Third top build     Closure build
-=================================  ==================  ==================
-die                                4,981.92 x 1,047.06 5,135.52 x 1,031.94
-cells placed                       --                  21,785
-setup slack, worst mode, corner    +0.065 ns           +0.257 ns
-hold slack, worst mode, corner     +0.015 ns           +0.027 ns (shift fast)
-electrical                         456 ports, 2 pins   pass
-power, whole block, typical        --                  284.2 mW
-IR drop, VDD and VSS               --                  0.321% and 0.302%
-DRC (main rules), LVS              4 M4.d (extra)      clean
-lines, branches                    98.8%, 98.6%        98.8%, 98.6%
-mutants, all and control           96.7%, 95%          96.7%, 95%
-=================================  ==================  ==================
+=================================  ====================  ====================
+Figure                             Third top build       Closure build
+=================================  ====================  ====================
+die                                4,981.92 x 1,047.06   5,135.52 x 1,031.94
+cells placed                       --                    21,785
+setup slack, worst mode, corner    +0.065 ns             +0.257 ns
+hold slack, worst mode, corner     +0.015 ns             +0.027 ns (shift fast)
+electrical                         456 ports, 2 pins     pass
+power, whole block, typical        --                    284.2 mW
+IR drop, VDD and VSS               --                    0.321% and 0.302%
+DRC (main rules), LVS              4 M4.d (extra)        clean
+lines, branches                    98.8%, 98.6%          98.8%, 98.6%
+mutants, all and control           96.7%, 95%            96.7%, 95%
+=================================  ====================  ====================
 
 
 DRC at the top
