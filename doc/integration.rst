@@ -176,6 +176,11 @@ Clock            Frequency   Pin                               Use
 
 The insertion delay of ``clk_smp`` is at most 5.1 ns at the slow corner to
 every flop and SRAM, and the trunk report gives the measured figure per tap.
+On the closure build (``make trunk-report``, ``runs/closure.rst``) it is
+3.384 to 3.941 ns at slow (mean 3.618 ns) and 1.434 to 1.726 ns at fast, with
+a skew of 0.557 and 0.293 ns over the top and all four chains. ``pclk``
+reaches its registers at 5.231 to 5.384 ns at slow, and every regional gate's
+enable has at least +4.157 ns of setup and +0.882 ns of hold.
 The chip must match this insertion in the ADC and baseband clock trees. The
 block's port budgets then count from ``clk_smp`` at its own flops, and they
 hold across the boundary without further margin. The constraints assume a
