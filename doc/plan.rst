@@ -755,7 +755,7 @@ south band                       44 rows including the margin row               
 north strip                      two rows in the chains' 4 um halo and three rows of cells    18.90 um
 die height                       166.32 + 842.94 + 18.90 + 3.78                               1,031.94 um
 die width                        4.8 + 4 ``w`` + 2 x 20 + 711.20 + 4.8 (site-rounded)         5,135.52 um
-die area and ratio               5,135.52 x 1,031.94                                          5,299,549 um2, 4.976 to 1
+die area and ratio               5,135.52 x 1,031.94                                          5,299,549 um2, 4.977 to 1
 ===============================  ===========================================================  =============
 
 The width is set by the chain's step, one chain and one 20 um channel, which
@@ -798,7 +798,7 @@ clock tree against the plan as follows.
 Quantity                                    Planned               Closure build
 ==========================================  ====================  ============================
 top die                                     5:1, 5,400,000 um2    5,135.52 x 1,031.94 um,
-                                                                  4.976 to 1, 5,299,549 um2
+                                                                  4.977 to 1, 5,299,549 um2
 chain die                                   935,000 um2 at most   1,093.60 x 842.94 um,
                                                                   921,839 um2
 partition utilization, floorplan and final  52%                   52.13% and 63.21%

@@ -31,7 +31,7 @@ chain die                          1,055.20 x 876.96 um      1,093.60 x 842.94 u
 chain die area                     925,368 um2               921,839 um2
 top die                            4,981.92 x 1,047.06 um    5,135.52 x 1,031.94 um
 top die area                       5,216,369 um2             5,299,549 um2
-ratio                              4.76 to 1                 4.976 to 1
+ratio                              4.76 to 1                 4.977 to 1
 port buffers                       124 (456 ports without)   580 (every port)
 =================================  ========================  ========================
 
