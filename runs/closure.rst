@@ -200,7 +200,7 @@ Check                  Result  Figures
 ``four-state``         PASS    no control output unknown after reset (Icarus)
 ``topmetal2``          PASS    no TopMetal2 shape in either GDS
 ``utilization``        PASS    chain 63.21% after routing, busiest band cut 408 nets (58.9%)
-``extra-drc``          PASS    6 windows of the whole top GDS, 272 rules, no marker in any core
+``extra-drc``          PASS    6 windows of the whole top GDS, 272 rules, no marker in any core, 48 to 58 minutes a window at 6 jobs
 =====================  ======  ======================================================
 
 The band's busiest cut moved from 439 nets (63.3%) on the third top build to
