@@ -84,9 +84,9 @@ gds-chain: final-chain
 # slow corner's clock-to-output and hides hold misses at the top.
 abstract-chain: final-chain
 	$(call stage,$(CHAIN),,abstract,openroad,flow/abstract.tcl,$(CHAIN_COMMON) flow/abstract_lef.tcl build/$(CHAIN)/final.stamp)
-	CORNER=slow $(call stage,$(CHAIN),,view_slow,openroad,flow/timing_view.tcl,$(CHAIN_COMMON) build/$(CHAIN)/final.stamp)
-	CORNER=fast $(call stage,$(CHAIN),,view_fast,openroad,flow/timing_view.tcl,$(CHAIN_COMMON) build/$(CHAIN)/final.stamp)
-	CORNER=typ $(call stage,$(CHAIN),,view_typ,openroad,flow/timing_view.tcl,$(CHAIN_COMMON) build/$(CHAIN)/final.stamp)
+	CORNER=slow $(call stage,$(CHAIN),,view_slow,openroad,flow/timing_view.tcl,$(CHAIN_COMMON) flow/port_drivers.tcl build/$(CHAIN)/final.stamp)
+	CORNER=fast $(call stage,$(CHAIN),,view_fast,openroad,flow/timing_view.tcl,$(CHAIN_COMMON) flow/port_drivers.tcl build/$(CHAIN)/final.stamp)
+	CORNER=typ $(call stage,$(CHAIN),,view_typ,openroad,flow/timing_view.tcl,$(CHAIN_COMMON) flow/port_drivers.tcl build/$(CHAIN)/final.stamp)
 
 # TOP LEVEL
 TOP_RTL ?= $(call design_files,design.json)

@@ -8,6 +8,7 @@ set views $::env(VIEW_DIR)
 # Every figure written here is an estimate. The placed chain has no clock tree and no routing, so its clocks are
 # ideal, its wires are estimated from placement, and its latency files hold the ideal 0. Only the top's early
 # sign-off reads these views, and the top is never built from them.
+source $::env(FLOW_DIR)/port_drivers.tcl
 load_checkpoint place [list $corner]
 estimate_parasitics -placement
 
@@ -21,7 +22,7 @@ if {$corner eq "slow"} {
 }
 
 # TIMING VIEW
-set_drive 0 [all_inputs]
+# Read without the port drivers, as for the routed chain (flow/port_drivers.tcl).
 write_timing_model -library_name afton_chain_placed_$corner -cell_name afton_chain $views/afton_chain_$corner.lib
 puts "placed timing view written for the $corner corner"
 

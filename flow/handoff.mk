@@ -128,7 +128,7 @@ $(foreach design,$(HANDOFF_DESIGNS),$(foreach mode,$(HANDOFF_MODES),$(foreach co
 # port slack must match the layout's, and with the constraints' own derates and drivers every port budget must hold
 # on it.
 define handoff_liberty
-$(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_$(1).lib: flow/handoff/liberty.tcl $(HANDOFF_DIR)/spef/$(HANDOFF_TOP).$(1).spef
+$(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_$(1).lib: flow/handoff/liberty.tcl flow/port_drivers.tcl $(HANDOFF_DIR)/spef/$(HANDOFF_TOP).$(1).spef
 	$$(call run_logged,liberty $(1),$$(call session_env,$(HANDOFF_TOP)) CORNER=$(1) \
 	  SDC_FILE=constraints/$(HANDOFF_TOP).func.sdc SPEF_FILE=$(HANDOFF_DIR)/spef/$(HANDOFF_TOP).$(1).spef LIBERTY_FILE=$$@ \
 	  $$(OPENROAD_SESSION) flow/handoff/liberty.tcl,$(HANDOFF_WORK)/logs/liberty_$(1).log,^timing model of)

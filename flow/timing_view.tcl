@@ -5,12 +5,13 @@ set corner $::env(CORNER)
 set ::clock_tree_built 1
 # scan_en is left free so that the view carries its setup and hold arcs, which the top's shift mode times.
 set ::scan_enable_free 1
+source $::env(FLOW_DIR)/port_drivers.tcl
 load_checkpoint final [list $corner]
 read_spef $::env(BUILD_DIR)/final.spef
 
 # TIMING VIEW
-# The port drivers of the SDC are taken out, because the model would otherwise count the driving cell into every arc.
-set_drive 0 [all_inputs]
+# The constraints were read without their port drivers (flow/port_drivers.tcl), so no arc counts a driving cell, and
+# the latencies below start at the clock ports as the top's tree meets them.
 write_timing_model -library_name afton_chain_$corner -cell_name afton_chain $::env(BUILD_DIR)/afton_chain_$corner.lib
 puts "timing view written for the $corner corner"
 

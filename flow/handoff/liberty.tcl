@@ -5,10 +5,8 @@ set corner $::env(CORNER)
 set ::clock_tree_built 1
 
 # PORT DRIVERS
-# The constraints are read without their port drivers, because write_timing_model would otherwise count the driving
-# cell into every input arc, and set_drive does not undo set_driving_cell.
-rename set_driving_cell {}
-proc set_driving_cell {args} {}
+# The constraints are read without their port drivers (flow/port_drivers.tcl).
+source $::env(FLOW_DIR)/port_drivers.tcl
 load_checkpoint final [list $corner]
 read_spef $::env(SPEF_FILE)
 
