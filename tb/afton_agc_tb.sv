@@ -1110,6 +1110,11 @@ module afton_agc_tb;
 
     task check_histogram_bin(int k, int bin, input bit report = 1'b0);
       logic [31:0] data;
+      apb_read(hist_bin_address(k, bin), data);
+      judge_bin(k, bin, data, report);
+    endtask
+
+    function void judge_bin(int k, int bin, logic [31:0] data, bit report);
       int low;
       int high;
       bit must_flag;
@@ -1124,7 +1129,6 @@ module afton_agc_tb;
         if (hist_low[k][lane][bin] >= 65535) must_flag = 1'b1;
         if (hist_high[k][lane][bin] >= 65535) may_flag = 1'b1;
       end
-      apb_read(hist_bin_address(k, bin), data);
       if (int'(data[17:0]) < low || int'(data[17:0]) > high) begin
         fail($sformatf("HIST_BIN%0d[%0d] count %0d, model %0d..%0d", k, bin, data[17:0], low, high));
       end
@@ -1132,7 +1136,30 @@ module afton_agc_tb;
       if (!data[31] && must_flag) fail($sformatf("HIST_BIN%0d[%0d] saturation flag clear, a lane is at 65535", k, bin));
       if (data[30:18] !== 0) fail($sformatf("HIST_BIN%0d[%0d] unused bits set: %h", k, bin, data));
       if (report) note($sformatf("HIST_BIN%0d[%0d] = %h (model %0d, flag %0b)", k, bin, data, low, must_flag));
-    endtask
+    endfunction
+
+    // Two bins of chain k whose model counts are exact and differ, the larger first
+    function void pick_exact_bins(int k, output int first, output int second);
+      int count [256];
+      first = -1;
+      second = -1;
+      for (int bin = 0; bin < 256; bin++) begin
+        int low;
+        int high;
+        low = 0;
+        high = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          low += hist_low[k][lane][bin];
+          high += hist_high[k][lane][bin];
+        end
+        count[bin] = low == high && low < 65535 ? low : -1;
+        if (count[bin] > 0 && (first < 0 || count[bin] > count[first])) first = bin;
+      end
+      if (first < 0) return;
+      for (int bin = 0; bin < 256; bin++) begin
+        if (count[bin] >= 0 && count[bin] != count[first] && (second < 0 || count[bin] > count[second])) second = bin;
+      end
+    endfunction
 
     task check_histogram(int k);
       for (int bin = 0; bin < 256; bin++) begin
@@ -2456,6 +2483,23 @@ module afton_agc_tb;
       if (data !== ID_VALUE) fail($sformatf("%s: ID read %h", what, data));
     endtask
 
+    // The readout must return the bin asked for, whatever the last readout left at the chain's pins
+    task first_readout_after_reset(int k, int bin, bit smp_only, string what);
+      logic [31:0] data;
+      bit error;
+      bit aborted;
+      apb_transfer(1'b0, hist_bin_address(k, bin), 32'h0, data, error, aborted);
+      if (aborted) fail({what, ": first readout aborted"});
+      if (error && !smp_only) fail({what, ": first readout ended with apb_pslverr"});
+      if (error && data !== 32'h0) fail($sformatf("%s: first readout ended with apb_pslverr but returned %h", what, data));
+      if (!error && !aborted) judge_bin(k, bin, data, 1'b0);
+      if (error) begin
+        note({what, ": first readout refused, which is allowed within 5 pclk cycles"});
+        wait_pclk(LAST_ERROR_PCLK);
+        check_histogram_bin(k, bin);
+      end
+    endtask
+
     // Reset starting in each clk_smp cycle of one access
     task crossing_sweep(bit smp, bit write);
       logic [12:0] address;
@@ -2533,6 +2577,8 @@ module afton_agc_tb;
 
     task test_reset_smp();
       logic [31:0] data;
+      int kept_bin [CHAINS];
+      int asked_bin [CHAINS];
       reset_setup();
       clear_histograms(4'hF);
       scoreboard_restart(4'hF, 0, 0);
@@ -2584,6 +2630,25 @@ module afton_agc_tb;
       assert_resets(1'b1, 1'b0, 32.0 * period_ns, 0.0);
       first_access_after_reset(1'b1, "rst_smp_n");
 
+      // Histogram readout as the first access after rst_smp_n
+      note("histogram readout as the first access after rst_smp_n");
+      run_and_check("before the readout reset", 120);
+      for (int k = 0; k < CHAINS; k++) begin
+        pick_exact_bins(k, kept_bin[k], asked_bin[k]);
+        if (asked_bin[k] < 0) begin
+          fail($sformatf("chain %0d has no two bins with exact and different counts", k));
+          return;
+        end
+        check_histogram_bin(k, kept_bin[k]);
+      end
+      #(random.range(0, 7000) / 1000.0);
+      assert_resets(1'b1, 1'b0, 32.0 * period_ns, 0.0);
+      first_readout_after_reset(0, asked_bin[0], 1'b1, "rst_smp_n");
+      for (int k = 0; k < CHAINS; k++) begin
+        if (k > 0) check_histogram_bin(k, asked_bin[k]);
+        check_histogram_bin(k, kept_bin[k], 1'b1);
+      end
+
       // Minimum length from a random state
       note("minimum length from a random state");
       for (int i = 0; i < 2; i++) begin
@@ -2603,7 +2668,13 @@ module afton_agc_tb;
     endtask
 
     task test_reset_apb();
+      logic [31:0] data;
+      bit error;
+      bit aborted;
+      int kept_bin;
+      int asked_bin;
       reset_setup();
+      clear_histograms(4'hF);
       scoreboard_restart(4'hF, 0, 0);
       start_chains(4'hF);
       wait_cycles(200);
@@ -2620,6 +2691,32 @@ module afton_agc_tb;
       read_check(REG_RUN, 32'hF);
       stop_chains(4'hF);
       scoreboard_report("across presetn alone");
+
+      // Histogram readout met by presetn, which the clk_smp side finishes
+      note("histogram readout met by presetn");
+      pick_exact_bins(1, kept_bin, asked_bin);
+      if (asked_bin < 0) fail("chain 1 has no two bins with exact and different counts");
+      if (asked_bin >= 0) begin
+        check_histogram_bin(1, kept_bin);
+        fork
+          apb_transfer(1'b0, hist_bin_address(1, asked_bin), 32'h0, data, error, aborted);
+          begin
+            wait (apb_psel === 1'b1);
+            repeat (10) @(posedge clk_smp);
+            #(0.43 * period_ns);
+            assert_resets(1'b0, 1'b1, 0.0, 8.0 * PCLK_PERIOD);
+          end
+        join
+        if (!aborted && error) fail("readout before presetn ended with apb_pslverr");
+        if (!aborted && !error) judge_bin(1, asked_bin, data, 1'b0);
+        first_readout_after_reset(1, asked_bin, 1'b0, "presetn");
+        check_histogram_bin(1, kept_bin, 1'b1);
+      end
+
+      // Histogram contents survive presetn
+      for (int k = 0; k < CHAINS; k++) begin
+        check_histogram(k);
+      end
 
       // First access after presetn
       note("first access after presetn");
