@@ -50,9 +50,46 @@ set electrical [report_slack "before the ECO" $reports/eco_before_checks.txt]
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 -corner slow > $reports/eco_before_setup.txt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 > $reports/eco_before_hold.txt
 
+# SHIFT CROSSINGS
+# In shift both clock roots carry scan_clk, so the paths between clk_smp and pclk, whose hold the functional
+# constraints leave out as asynchronous, are timed for hold too. They are measured and repaired under scan_clk alone,
+# with scan_mode held at 1 and no port delays, so that only register paths count, and the functional constraints are
+# then read again. The top's first build from a clean checkout missed hold in shift by 0.031 ns at slow, from
+# smp_reset_state_reg to the APB slave's reset synchronizer. A design without scan_mode has no such crossings.
+proc shift_crossings_begin {} {
+  set_case_analysis 1 [get_ports scan_mode]
+  create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_clk]
+  set_clock_uncertainty -setup 0.22 [get_clocks scan_clk]
+  set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+  unset_input_delay [all_inputs]
+  unset_output_delay [all_outputs]
+}
+
+proc shift_crossings_end {} {
+  delete_clock [get_clocks scan_clk]
+  read_constraints
+}
+
+proc shift_crossings_hold {label} {
+  shift_crossings_begin
+  set slack [sta::worst_slack -min]
+  foreach corner {slow fast} {
+    puts [format "%s, shift crossings, %s corner: hold WNS %.3f ns" $label $corner [sta::worst_slack -min -corner $corner]]
+  }
+  shift_crossings_end
+  return $slack
+}
+
+set shift_crossings [expr {[llength [get_ports -quiet scan_mode]] > 0}]
+set shift_hold 1e9
+if {$shift_crossings} {
+  set shift_hold [shift_crossings_hold "before the ECO"]
+}
+
 # NOTHING TO REPAIR
 set repair_needed [expr {[sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < $eco_hold_margin \
-  || $electrical > 0}]
+  || $shift_hold < $eco_hold_margin || $electrical > 0}]
 if {!$repair_needed} {
   puts [format "nothing to repair against %.3f ns of setup and %.3f ns of hold margin, route database kept unchanged" \
     $eco_setup_margin $eco_hold_margin]
@@ -93,6 +130,11 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer
 # Hold buffers keep that setup margin too. Allowed to spend it, they took a histogram bank's count path from +0.479
 # to +0.200 ns.
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+if {$shift_crossings} {
+  shift_crossings_begin
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+  shift_crossings_end
+}
 
 # Once timing repair has estimated its own nets, repair_design builds trees from the global routes, which on a routed
 # database are the guides that the router left, and it stops with RSZ-0074 where they do not join every pin. It runs
@@ -310,6 +352,9 @@ extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/eco.spef
 read_spef $::env(BUILD_DIR)/eco.spef
 report_slack "after the ECO, flow extraction" $reports/eco_after_checks.txt
+if {$shift_crossings} {
+  shift_crossings_hold "after the ECO, flow extraction"
+}
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 -corner slow > $reports/eco_after_setup.txt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 > $reports/eco_after_hold.txt
 report_design_area
