@@ -366,11 +366,12 @@ Results
 Every testbench run named in the tables passed at commit ``f0f745c``, at both
 levels (``signoff run ... --only bench`` inside the whole runs of
 ``runs/first_signoff.rst``), again at ``b4ddd55`` inside the whole runs of
-``runs/second_pass.rst``, and in the whole runs of the closure build
-(``runs/closure.rst``), which pass at both levels. The flow rows below are
-from the closure build, with earlier figures where they differ.
+``runs/second_pass.rst``, and in the whole runs of the clean-checkout
+``make signoff`` of ``98f2615`` (``runs/closing.rst``), which pass at both
+levels. The flow rows below are from that build, with earlier figures where
+they differ.
 
-- R5: the busiest band cut holds 408 nets on the final top, 58.9% of the
+- R5: the busiest band cut holds 411 nets on the final top, 59.3% of the
   Metal3 and Metal5 tracks (``make utilization``); it held 451 (65.1%) and
   439 (63.3%) on the earlier outline.
 - R9: the chain's SRAM clock pins stand level with their registers again, as
@@ -381,13 +382,14 @@ from the closure build, with earlier figures where they differ.
 - R10: the chain's tree levels the ``clk_histogram`` register groups, with
   each levelling buffer placed among its loads, and the top delays each
   chain's shallower clock pin to the other pin's figure. The total
-  ``clk_smp`` skew over the top and all four chains is 0.557 ns at slow and
-  0.293 ns at fast (``make trunk-report``), from 1.102 ns on the third top
-  build and 0.660 ns on the first closure build.
+  ``clk_smp`` skew over the top and all four chains is 0.469 ns at slow and
+  0.300 ns at fast (``make trunk-report``), from 1.102 ns on the third top
+  build, 0.660 ns on the first closure build and 0.557 ns before the chain's
+  timing views stopped counting the port driver (``runs/closing.rst``).
 - R11: the chain's utilization is 63.2% of the core less the SRAMs after
   routing (``make utilization``), from 52.13% at the floorplan.
-- R12: hold into the table pins passes; the top's worst func hold is
-  +0.092 ns at fast, on another path.
+- R12: hold into the table pins passes. The top's worst func hold is there,
+  +0.045 ns at fast at a table's ``A_DIN[11]``.
 - R13: the top routed with no overflow at the side gaps and no violation.
 - F1 to F16: the grid stage met every chain strap pin (224 joins), the top's
   DRC (main rules), LVS and IR checks pass, and both outline goals are met

@@ -79,20 +79,20 @@ shape, no VSS, open layers and an unknown statement, and a slack dump that has
 drifted, lost a constraint, missed a budget and lost its end line
 (``tests/cases/handoff_*``).
 
-Results on the closure build
+Results on the release build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We ran ``make handoff`` on the closure build (``runs/closure.rst``), and all 19
-checks passed:
+We ran ``make handoff`` on the clean-checkout build of ``98f2615``
+(``runs/closing.rst``), and all 19 checks passed:
 
 - The abstract has 585 signal pins, each on its edge and in its order, supply
   pins VDD and VSS on TopMetal1, and nothing on TopVia2 or TopMetal2.
 - All 12 standalone files (two levels, two modes, three corners) give the
   sourced files' port slack within 0.1 ps.
 - Without derates and input drivers the Liberty gives the layout's port slack
-  within 2.4 ps at all three corners.
+  within 2.3 ps at all three corners.
 - With derates and drivers the Liberty is optimistic at the inputs by up to
-  0.49 ns of setup and 0.32 ns of hold at slow (``apb_*``), and within 21 ps at
+  0.50 ns of setup and 0.32 ns of hold at slow (``apb_*``), and within 21 ps at
   the outputs.
 
 The worst port slack per budget, from the layout with the committed
@@ -102,13 +102,13 @@ constraints and from the Liberty with the standalone ones, in ns:
 Ports                 Budget      Setup slow        Hold slow         Setup fast        Hold fast
                                   layout / model    layout / model    layout / model    layout / model
 ====================  ==========  ================  ================  ================  ================
-``adc*``              0.4 / 3.3   2.764 / 2.868     0.424 / 0.537     3.402 / 3.448     0.337 / 0.386
-``bb*``               3.7         2.508 / 2.526     0.493 / 0.476     2.994 / 3.000     0.200 / 0.195
-``agc*``              2.9         3.069 / 3.087     0.369 / 0.352     3.745 / 3.751     0.129 / 0.124
-``apb_*`` inputs      0 / 8.0     5.829 / 6.322     1.218 / 1.542     9.451 / 9.648     0.454 / 0.588
-``apb_*`` outputs     8.0         10.698 / 10.719   0.580 / 0.563     11.374 / 11.382   0.194 / 0.189
-``scan_in*``          0 / 1.0     3.069 / 3.251     0.308 / 0.496     4.898 / 4.981     0.088 / 0.159
-``scan_out*``         1.0         2.883 / 2.902     0.839 / 0.823     4.682 / 4.688     0.285 / 0.281
+``adc*``              0.4 / 3.3   2.746 / 2.856     0.442 / 0.561     3.403 / 3.450     0.336 / 0.388
+``bb*``               3.7         2.555 / 2.573     0.451 / 0.434     3.004 / 3.010     0.191 / 0.186
+``agc*``              2.9         3.013 / 3.032     0.404 / 0.388     3.723 / 3.729     0.141 / 0.136
+``apb_*`` inputs      0 / 8.0     5.879 / 6.381     1.200 / 1.524     9.476 / 9.672     0.449 / 0.583
+``apb_*`` outputs     8.0         10.690 / 10.711   0.587 / 0.569     11.371 / 11.379   0.196 / 0.191
+``scan_in*``          0 / 1.0     3.058 / 3.257     0.302 / 0.491     4.892 / 4.978     0.090 / 0.160
+``scan_out*``         1.0         2.877 / 2.895     0.869 / 0.851     4.692 / 4.698     0.296 / 0.291
 ====================  ==========  ================  ================  ================  ================
 
 Notes on the views
@@ -176,11 +176,11 @@ Clock            Frequency   Pin                               Use
 
 The insertion delay of ``clk_smp`` is at most 5.1 ns at the slow corner to
 every flop and SRAM, and the trunk report gives the measured figure per tap.
-On the closure build (``make trunk-report``, ``runs/closure.rst``) it is
-3.384 to 3.941 ns at slow (mean 3.618 ns) and 1.434 to 1.726 ns at fast, with
-a skew of 0.557 and 0.293 ns over the top and all four chains. ``pclk``
-reaches its registers at 5.231 to 5.384 ns at slow, and every regional gate's
-enable has at least +4.157 ns of setup and +0.882 ns of hold.
+On the release build (``make trunk-report``, ``runs/closing.rst``) it is
+3.494 to 3.963 ns at slow (mean 3.713 ns) and 1.436 to 1.736 ns at fast, with
+a skew of 0.469 and 0.300 ns over the top and all four chains. ``pclk``
+reaches its registers at 5.257 to 5.416 ns at slow, and every regional gate's
+enable has at least +4.250 ns of setup and +0.817 ns of hold.
 The chip must match this insertion in the ADC and baseband clock trees. The
 block's port budgets then count from ``clk_smp`` at its own flops, and they
 hold across the boundary without further margin. The constraints assume a

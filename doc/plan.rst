@@ -791,23 +791,23 @@ two 50 um side gaps and keeps ``u_chain2`` on the strap pitch, 47 x 38.4 -
 As built
 ~~~~~~~~
 
-The closure build (``runs/closure.rst``) measured the floorplan, grid and
-clock tree against the plan as follows.
+The clean-checkout build of ``98f2615`` (``runs/closing.rst``) measured the
+floorplan, grid and clock tree against the plan as follows.
 
 ==========================================  ====================  ============================
-Quantity                                    Planned               Closure build
+Quantity                                    Planned               Closing build
 ==========================================  ====================  ============================
 top die                                     5:1, 5,400,000 um2    5,135.52 x 1,031.94 um,
                                                                   4.977 to 1, 5,299,549 um2
 chain die                                   935,000 um2 at most   1,093.60 x 842.94 um,
                                                                   921,839 um2
 partition utilization, floorplan and final  52%                   52.13% and 63.21%
-band nets at the busiest cut                340, 60% at most      408, 58.9%
+band nets at the busiest cut                340, 60% at most      411, 59.3%
 IR drop, chain, VDD and VSS                 1.5% each             0.068% and 0.078%
-IR drop, top, VDD and VSS                   1.5% each             0.321% and 0.302%
-``clk_smp`` insertion, slow                 5.1 ns at most        3.384 to 3.941 ns
-``clk_smp`` skew, slow and fast             0.6 ns at most        0.557 and 0.293 ns
-``pclk`` skew, slow and fast                0.8 ns at most        0.153 and 0.061 ns
+IR drop, top, VDD and VSS                   1.5% each             0.322% and 0.304%
+``clk_smp`` insertion, slow                 5.1 ns at most        3.494 to 3.963 ns
+``clk_smp`` skew, slow and fast             0.6 ns at most        0.469 and 0.300 ns
+``pclk`` skew, slow and fast                0.8 ns at most        0.159 and 0.064 ns
 gated share of ``clk_smp`` flops            75% at least          90.0%
 ==========================================  ====================  ============================
 

@@ -35,6 +35,11 @@ top, 5:1 outline, first placement      clock tree       -1.937    -3.65     +0.0
 chain, closure build (sign-off)        GDS              +0.259    0.00      +0.057   0           0      --               ``closure.rst``
 top, closure build (sign-off)          GDS              +0.073    0.00      +0.026   0           0      5,299,549 (die)  ``closure.rst``
 top, closure, pin delays, ECO          GDS              +0.257    0.00      +0.027   0           0      5,299,549 (die)  ``closure.rst``
+clean checkout 26376ce, chain          GDS              +0.259    0.00      +0.057   0           0      --               ``closing.rst``
+clean checkout 26376ce, top            GDS              +0.257    0.00      +0.027   0           0      5,299,549 (die)  ``closing.rst``
+chain views without drivers, top       GDS              +0.300    0.00      -0.031   0           0      5,299,549 (die)  ``closing.rst``
+clean checkout 98f2615, chain          GDS              +0.259    0.00      +0.057   0           0      --               ``closing.rst``
+clean checkout 98f2615, top            GDS              +0.300    0.00      +0.017   0           0      5,299,549 (die)  ``closing.rst``
 =====================================  ===============  ========  ========  =======  ==========  =====  ===============  ==========================
 
 The top's placement reads the chain's views, which were written from the
