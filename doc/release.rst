@@ -3,8 +3,9 @@ Afton-AGC release 1.0
 
 Release 1.0 of ``afton_agc`` is the commit tagged ``v1.0``. Its design and
 flow are those of ``98f2615``, which was built from a clean checkout into an
-empty build folder by ``make signoff`` at ``THREADS=6`` (``runs/closing.rst``). The commits after it change only the records, the
-documents and ``runs/signoff.csv``, which that run wrote.
+empty build folder by ``make signoff`` at ``THREADS=6`` (``runs/closing.rst``).
+The commits after it change only the records, the documents and
+``runs/signoff.csv``, which that run wrote.
 
 Sign-off
 --------
