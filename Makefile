@@ -6,6 +6,7 @@ SHELL := /bin/bash
 -include checks/timing.mk
 -include checks/layout.mk
 -include flow/eco.mk
+-include eco/gain_freeze/eco.mk
 
 # The thread count is part of every stage's stamp and changes placement, so it is pinned to the one the records use.
 THREADS := 6
@@ -174,28 +175,68 @@ check-floorplan-selftest:
 	echo "check_floorplan refused the bad floorplan as expected"
 
 # SIGN-OFF
-# Every level is built to GDS, then signed off, the chain first, because the top's run needs the chain's whole run.
-# The project's own checks follow and read what sign-off wrote (netlists and parasitics). Each step runs even when an
-# earlier one failed, and the last line counts them.
+# Every level is built to GDS, then signed off, the chain first, because each top's run needs the chain's whole run.
+# The project's own checks follow and read what sign-off wrote (netlists and parasitics). The released top's checks
+# and the gain freeze ECO run side by side once the released top is built, each step in a make of its own with its
+# log in build/signoff_steps. Each step runs even when an earlier one failed, and the last line counts them.
 SIGNOFF_OUT := build/signoff
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := flat-timing trunk-report clock-slew scan-shift four-state topmetal2 utilization extra-drc
 LAYOUT_SELFTESTS := flat-timing-selftest trunk-report-selftest clock-slew-selftest scan-shift-selftest
 CHECK_SELFTESTS := four-state-selftest topmetal2-selftest utilization-selftest extra-drc-selftest
-SIGNOFF_STEPS := signoff-chain signoff-agc $(OWN_CHECKS) $(LAYOUT_SELFTESTS)
+SIGNOFF_CHAIN_RUN = signoff run signoff/$(CHAIN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(CHAIN)
+SIGNOFF_AGC_RUN = signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP)
 
 signoff-chain: gds-chain abstract-chain
-	signoff run signoff/$(CHAIN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(CHAIN)
+	$(SIGNOFF_CHAIN_RUN)
 
 signoff-agc: gds-agc
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP)
+	$(SIGNOFF_AGC_RUN)
+
+# STEPS
+# A step's status file holds PASS or FAIL. Build steps come first and in order, because two makes of one stage stop
+# each other (stage lock); the sign-off runs and checks build nothing.
+STEP_DIR := build/signoff_steps
+SIGNOFF_JOBS ?= 4
+SIGNOFF_STEPS := build-chain signoff-chain build-agc signoff-agc $(OWN_CHECKS) $(LAYOUT_SELFTESTS) \
+	build-eco signoff-eco $(ECO_CHECKS) eco-freeze-off eco-freeze-off-selftest
+step = $(STEP_DIR)/$(1).status
+
+$(call step,build-chain): STEP_COMMAND = $(MAKE) --no-print-directory gds-chain abstract-chain
+$(call step,signoff-chain): STEP_COMMAND = $(SIGNOFF_CHAIN_RUN)
+$(call step,build-agc): STEP_COMMAND = $(MAKE) --no-print-directory gds-agc
+$(call step,signoff-agc): STEP_COMMAND = $(SIGNOFF_AGC_RUN)
+$(call step,build-eco): STEP_COMMAND = $(MAKE) --no-print-directory gds-eco
+$(call step,signoff-eco): STEP_COMMAND = $(SIGNOFF_ECO_RUN)
+$(call step,signoff-chain) $(call step,build-agc): $(call step,build-chain)
+$(call step,signoff-agc): $(call step,build-agc) $(call step,signoff-chain)
+$(call step,build-eco): $(call step,build-agc)
+$(call step,signoff-eco): $(call step,build-eco) $(call step,signoff-chain)
+$(foreach check,topmetal2 utilization extra-drc,$(call step,$(check))): $(call step,build-agc)
+$(foreach check,flat-timing trunk-report clock-slew scan-shift four-state $(LAYOUT_SELFTESTS),$(call step,$(check))): \
+	$(call step,signoff-agc)
+$(foreach check,eco-topmetal2 eco-utilization eco-extra-drc eco-freeze-off eco-freeze-off-selftest,$(call step,$(check))): \
+	$(call step,build-eco)
+# Two extra-DRC runs of six windows each would hold 12 KLayout sessions at once, so the patched top's waits.
+$(call step,eco-extra-drc): $(call step,extra-drc)
+$(foreach check,$(filter-out eco-topmetal2 eco-utilization eco-extra-drc,$(ECO_CHECKS)),$(call step,$(check))): \
+	$(call step,signoff-eco)
+
+$(STEP_DIR)/%.status:
+	@start=$$(date +%s); echo "=== $* started"; \
+	if $(or $(STEP_COMMAND),$(MAKE) --no-print-directory $*) > $(STEP_DIR)/$*.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	echo $$verdict > $@; \
+	echo "=== $* $$verdict in $$(( ($$(date +%s) - start) / 60 )) min, log in $(STEP_DIR)/$*.log"; \
+	grep -E '^SIGNOFF |^[a-z_-]+: (PASS|FAIL)|^[0-9]+ passed' $(STEP_DIR)/$*.log | tail -n 3 | sed 's/^/    /' || true
 
 signoff:
+	@rm -rf $(STEP_DIR) && mkdir -p $(STEP_DIR)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(foreach name,$(SIGNOFF_STEPS),$(call step,$(name)))
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	for name in $(SIGNOFF_STEPS); do \
+	  if [ "$$(cat $(STEP_DIR)/$$name.status 2>/dev/null)" = PASS ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "failed: $$name"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -203,7 +244,7 @@ signoff:
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_OUT := build/ci
-CI_STEPS := model-test ci-bench ci-bench-chain ci-lock-chain ci-flow check-floorplan-selftest ci-early-chain synth-agc ci-early-agc \
+CI_STEPS := model-test ci-bench ci-bench-chain ci-bench-eco ci-model-eco eco-cones-selftest ci-lock-chain ci-flow check-floorplan-selftest ci-early-chain synth-agc ci-early-agc \
 	four-state $(CHECK_SELFTESTS) handoff-selftest
 
 ci-flow: global-place-chain check-floorplan

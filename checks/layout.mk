@@ -5,6 +5,9 @@ UTILIZATION_TOP_DATABASE ?= build/afton_agc/final.odb
 TOPMETAL2_CASES := tests/cases/topmetal2_wide_pair.gds tests/cases/topmetal2_narrow_pair.gds
 EXTRA_DRC_GDS ?= build/afton_agc/final.gds
 EXTRA_DRC_JOBS ?= 6
+TOPMETAL2_OUT ?= build/checks/topmetal2
+UTILIZATION_OUT ?= build/checks/utilization
+EXTRA_DRC_OUT ?= build/checks/extra_drc
 EXTRA_DRC_CASES := tests/cases/extra_drc_bad.gds tests/cases/extra_drc_edges.gds
 
 .PHONY: topmetal2 topmetal2-selftest utilization utilization-selftest extra-drc extra-drc-selftest
@@ -16,10 +19,10 @@ layout_verdict = status=$${PIPESTATUS[0]}; \
 
 # TOPMETAL2
 topmetal2:
-	mkdir -p build/checks/topmetal2
-	$(LAYOUT_PYTHON) checks/topmetal2.py --out build/checks/topmetal2 $(TOPMETAL2_LAYOUTS) 2>&1 \
-		| tee build/checks/topmetal2/topmetal2.log; \
-	$(call layout_verdict,topmetal2,build/checks/topmetal2/topmetal2.log)
+	mkdir -p $(TOPMETAL2_OUT)
+	$(LAYOUT_PYTHON) checks/topmetal2.py --out $(TOPMETAL2_OUT) $(TOPMETAL2_LAYOUTS) 2>&1 \
+		| tee $(TOPMETAL2_OUT)/topmetal2.log; \
+	$(call layout_verdict,topmetal2,$(TOPMETAL2_OUT)/topmetal2.log)
 
 $(TOPMETAL2_CASES) &: tests/cases/topmetal2_cases.py
 	$(LAYOUT_PYTHON) tests/cases/topmetal2_cases.py tests/cases
@@ -40,11 +43,11 @@ topmetal2-selftest: $(TOPMETAL2_CASES)
 
 # UTILIZATION
 utilization:
-	mkdir -p build/checks/utilization
-	CHAIN_DATABASE=$(UTILIZATION_CHAIN_DATABASE) TOP_DATABASE=$(UTILIZATION_TOP_DATABASE) OUT_DIR=build/checks/utilization \
+	mkdir -p $(UTILIZATION_OUT)
+	CHAIN_DATABASE=$(UTILIZATION_CHAIN_DATABASE) TOP_DATABASE=$(UTILIZATION_TOP_DATABASE) OUT_DIR=$(UTILIZATION_OUT) \
 		openroad -no_init -no_splash -threads $(THREADS) -exit checks/utilization.tcl 2>&1 \
-		| tee build/checks/utilization/utilization.log; \
-	$(call layout_verdict,utilization,build/checks/utilization/utilization.log)
+		| tee $(UTILIZATION_OUT)/utilization.log; \
+	$(call layout_verdict,utilization,$(UTILIZATION_OUT)/utilization.log)
 
 # The bad top has a 40 um plain channel and 70 nets across a 26.46 um band, over 60% of its tracks.
 utilization-selftest:
@@ -63,10 +66,10 @@ utilization-selftest:
 # EXTRA DRC
 # The kit's extra rules at the top, run in full-height windows because the latch-up rules do not finish on whole rows.
 extra-drc:
-	mkdir -p build/checks/extra_drc
-	$(LAYOUT_PYTHON) checks/extra_drc.py --out build/checks/extra_drc --jobs $(EXTRA_DRC_JOBS) $(EXTRA_DRC_GDS) 2>&1 \
-		| tee build/checks/extra_drc/extra_drc.log; \
-	$(call layout_verdict,extra_drc,build/checks/extra_drc/extra_drc.log)
+	mkdir -p $(EXTRA_DRC_OUT)
+	$(LAYOUT_PYTHON) checks/extra_drc.py --out $(EXTRA_DRC_OUT) --jobs $(EXTRA_DRC_JOBS) $(EXTRA_DRC_GDS) 2>&1 \
+		| tee $(EXTRA_DRC_OUT)/extra_drc.log; \
+	$(call layout_verdict,extra_drc,$(EXTRA_DRC_OUT)/extra_drc.log)
 
 $(EXTRA_DRC_CASES) &: tests/cases/extra_drc_cases.py
 	$(LAYOUT_PYTHON) tests/cases/extra_drc_cases.py tests/cases

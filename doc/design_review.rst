@@ -360,6 +360,186 @@ plan, and who worked the arithmetic through it.
      - None.
      - ``make topmetal2``
 
+Gain freeze review (release 1.1)
+--------------------------------
+
+The gain freeze was reviewed from the requirements, the ``Gain freeze``
+sections of ``doc/interface.rst`` and the ECO plan (``eco/gain_freeze/README.rst``)
+alone, with no access to the RTL, and 22 findings came out (G1 to G22). The
+fixes are in those two documents, in the patch and in the ECO scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``FREEZE`` shares ``AGC_HOLDOFF`` with the hold-off, so a read that ends
+       with an error (zero) written back sets the hold-off to 0, two writers
+       lose each other's ``FREEZE``, and release 1.0 software that writes the
+       upper bits freezes the gain.
+     - serious
+     - Firmware rules in the interface note: one owner, no write-back of a
+       failed read, read-back after the write, bits 31:16 written 0 by 1.0
+       software. The field stays where the specification puts it.
+     - ``+test=freeze``: ``AGC_HOLDOFF`` read as the first access after each
+       reset and read back after every freeze write. The two-writer race is a
+       firmware rule and is not tested in the block.
+   * - G2
+     - The plan said the code register holds while frozen, which would refuse
+       an accepted ``AGC_CODE`` write and delay the reset.
+     - serious
+     - Reset and an accepted ``AGC_CODE`` write keep their priority over the
+       freeze (RTL and plan), and an ``AGC_LIMITS`` write while frozen leaves
+       the code alone (interface note).
+     - ``+test=freeze``: ``AGC_CODE`` accepted while frozen and idle, refused
+       while frozen and running, ``rst_smp_n`` while frozen in mid-traffic;
+       ``make eco-four-state``
+   * - G3
+     - The new flop's clock leaf was chosen by name and fanout only, so it
+       could sit behind a clock gate and lose writes while the gate is shut.
+     - serious
+     - ``freeze.tcl`` traces each candidate leaf back through buffers and
+       inverters and takes only leaves whose root is the scan neighbour's
+       (``u_clk_smp_mux.u_mux/X``).
+     - patch stage log; sign-off ``equiv`` clocks item and ``frozen``
+       clock tree item on the ECO configuration; ``make eco-trunk-report``
+   * - G4
+     - The ``[frozen]`` exceptions and the goals came from the same run, so a
+       patch that copied far more logic than needed would still pass.
+     - serious
+     - Absolute goals in the ECO configuration, set from the patch size that
+       ``cones.py`` reports before layout, with zero resized and zero moved
+       released cells. Equivalence shows that every removed cell was dead.
+     - sign-off ``goals``, ``frozen`` and ``equiv`` on the ECO configuration
+   * - G5
+     - The release's own ECO stage, run after the patch, resized and moved
+       released cells (10 of each in one trial run).
+     - serious
+     - ``repair.tcl`` replaces it. There, and in the patch stage, a released
+       cell that repair resizes gets its master back in place, and only new
+       cells are legalized.
+     - sign-off ``frozen`` placement and the ``cells_resized`` and
+       ``cells_moved`` goals
+   * - G6
+     - Edge 0 is internal, so the freeze timing table cannot be checked from
+       the pins.
+     - minor
+     - The interface note maps a clip at edge ``n`` to its step at ``n + 5``
+       and shows edge 0 through an ``AGC_CODE`` write while idle.
+     - ``+test=freeze``: edge 0 found from ``AGC_CODE`` writes, then
+       ``FREEZE`` and its release written in every cycle around a clip's step
+   * - G7
+     - The scan stitch could put the new flop in the wrong chain or position
+       while a flush test still passes.
+     - moderate
+     - The stitch follows ``holdoff[15]_reg`` in chain 8, and the scan enable
+       is the neighbour's buffered ``scan_en``. The hand-off notes say that
+       chain 8 grows by one flop.
+     - ``make eco-scan-shift`` (chains traced from the netlist and flushed),
+       ``make eco-freeze-off`` (only ``g_band[2].u_band.window_log2[1]_reg/SCD``
+       differs), sign-off shift-mode slack
+   * - G8
+     - Unnamed registers carry other numbers in each netlist, so a cone could
+       reach the wrong twin.
+     - moderate
+     - ``cones.py`` pairs them by the function at their inputs and stops on a
+       released register without a partner. ``rename.py`` uses that pairing.
+     - ``cones.py`` report (12 paired), sign-off ``equiv`` registers item
+   * - G9
+     - The ECO could run on a rebuilt top that is not release 1.0.
+     - moderate
+     - ``patch.sh`` checks both levels' GDS against ``released.sha256``.
+     - patch step of every ECO build
+   * - G10
+     - Nothing showed that the design is unchanged with ``FREEZE`` at 0.
+     - moderate
+     - A proof of the patched layout netlist against the released one with
+       ``freeze_reg`` held at 0.
+     - ``make eco-freeze-off`` and its self-test (held at 1, must fail)
+   * - G11
+     - A released exception could match the new paths, or name a swept cell.
+     - minor
+     - The constraints name no cell of the gain decision or register block,
+       and ``read_constraints`` stops on an object that matches nothing.
+     - sign-off ``sdc``, ``exceptions``, ``constrained`` and ``slack`` on the
+       ECO configuration
+   * - G12
+     - Resets in mid-traffic could leave ``FREEZE`` set or the pins unknown.
+     - moderate
+     - ``rst_smp_n`` clears ``FREEZE`` synchronously, ``presetn`` leaves it.
+     - ``+test=freeze``: ``rst_smp_n`` alone and in mid-traffic, ``presetn``;
+       ``make eco-four-state``
+   * - G13
+     - A dropped step's hold-off value was not stated where the same write
+       changes the hold-off.
+     - minor
+     - The interface note says the dropped step loads the value held before
+       the write.
+     - ``+test=freeze`` checks a dropped step's hold-off; a write that also
+       changes the hold-off is not run
+   * - G14
+     - Window edges, stops while frozen and what counts as running were not
+       defined for the freeze.
+     - minor
+     - The released definitions hold (plan, common gain decision); the freeze
+       only masks the step.
+     - ``+test=freeze``: spoiled windows after landed and dropped steps, starts
+       and stops while frozen
+   * - G15
+     - A digital gain or window exponent change while frozen could spoil the
+       first result after release.
+     - minor
+     - None. The released rules for configuration changes while running hold.
+     - not tested
+   * - G16
+     - The hand-off views, trunk report and ``ID`` were not said to change or
+       not.
+     - minor
+     - ``make handoff-eco`` compares the block LEF and standalone constraints
+       with release 1.0's. ``ID`` is unchanged, and software finds 1.1 by
+       reading back ``FREEZE``.
+     - ``make handoff-eco``, ``make eco-trunk-report``
+   * - G17
+     - The ECO's routing could leave the released layers or keep-outs.
+     - minor
+     - The ECO routes on the flow's layers (Metal2 to TopMetal1).
+     - sign-off ``routing``, ``drc`` and ``lvs`` on the ECO GDS;
+       ``make eco-topmetal2``, ``make eco-extra-drc``
+   * - G18
+     - Equivalence holds ``scan_en`` at 0, so scan pins go unchecked.
+     - minor
+     - None in the design.
+     - ``make eco-scan-shift``; ``make eco-freeze-off`` compares the scan pins
+       too
+   * - G19
+     - The sweep stops at registers and counts antenna diodes as loads, so
+       dead logic could stay.
+     - minor
+     - The sweep removes a dead cell's antenna diodes with it. No register
+       loses its loads in this patch, since every one keeps its scan output.
+     - the patch stage's list of swept cells
+   * - G20
+     - The endpoint comparison might leave out the partitions' inputs.
+     - minor
+     - None: every input of the SRAMs and the chain partitions is compared.
+     - ``cones.py`` report
+   * - G21
+     - Endpoint names without hierarchy might be ambiguous.
+     - minor
+     - ``cones.py`` stops on an endpoint that names no cell.
+     - ``make eco-cones-selftest``
+   * - G22
+     - Wording: the code "holds" despite ``AGC_CODE``, the hold-off "is not
+       loaded" despite a dropped step, "accepted at any time" despite resets.
+     - minor
+     - Reworded in the interface note.
+     - read
+
 Results
 -------
 

@@ -193,6 +193,7 @@ Register               Bits     Reset         Field
 ``AGC_THRESHOLDS``     13:0     0             low power threshold
 ``AGC_THRESHOLDS``     29:16    0x3FFF        high power threshold
 ``AGC_HOLDOFF``        15:0     1024          hold-off after a step, in cycles
+``AGC_HOLDOFF``        31       0             ``FREEZE``, no gain step while 1
 ``TABLE_ROW``          7:0      0             table row for an access
 ``TABLE_ROW``          9:8      0             harmonic (table) for an access
 ``TABLE_DATA_LOW``     31:0     0             row bits 31:0
@@ -213,6 +214,72 @@ until the next start, so it should be changed only while the chains are
 idle. A window
 exponent below 6 acts as 6 and one above 10 acts as 10. A hold-off below 16
 acts as 16.
+
+Gain freeze
+~~~~~~~~~~~
+
+``FREEZE`` is new in release 1.1. While it is 1 the gain decision takes no
+step, so the code on ``agc<k>_gain`` changes only by an accepted ``AGC_CODE``
+write. A write to ``AGC_HOLDOFF`` writes the hold-off and ``FREEZE``
+together, so firmware sets or clears ``FREEZE`` by a read-modify-write. That
+sequence is safe only under three rules:
+
+- one software owner writes ``AGC_HOLDOFF``, because two writers can lose each
+  other's ``FREEZE``;
+- the read must end without ``apb_pslverr``, because a read that ends with an
+  error returns zero and writing that back sets the hold-off to 0 (which acts
+  as 16);
+- the register is read back after the write, because a write that ends with an
+  error has no effect.
+
+Software written for release 1.0 must write bits 31:16 of ``AGC_HOLDOFF`` as
+0, or it freezes the gain. ``ID`` is unchanged, and software finds release
+1.1 by writing ``FREEZE`` and reading it back, which on release 1.0 reads 0.
+A write that leaves the hold-off unchanged does not restart a running
+hold-off, because the counter loads only at a step.
+
+Edges are counted from edge 0, the ``clk_smp`` edge at which the register
+block accepts the write. An ``AGC_CODE`` write accepted at edge 0 loads the
+code register at edge 1, and ``agc<k>_gain`` follows the code register one
+edge later. ``FREEZE`` also loads at edge 1. A step is registered at the edge
+that ends the cycle in which it is decided. For a clip captured at
+``adc<k>_data`` at edge ``n`` that is edge ``n + 5``, which matches the pins at
+``n + 7`` under Output timing. Edge 0 cannot be seen at the pins, but an
+``AGC_CODE`` write while the chains are idle has the same edge 0 and shows it
+at ``agc<k>_gain`` two edges later.
+
+=================================  ==============================================
+Step                               Outcome when ``FREEZE`` is written 1
+=================================  ==============================================
+registered at edge 0 or earlier    lands, and the pins show it by edge 2
+registered at edge 1               dropped, while its hold-off is loaded and runs
+any later one                      not decided, from a window result or a clip
+=================================  ==============================================
+
+From edge 2 on, the code register changes only by an accepted ``AGC_CODE``
+write while ``FREEZE`` is 1, so the last change of ``agc<k>_gain`` from a
+step is at edge 2. A dropped step loads the hold-off value that the register
+held before the write, since the new value also loads at edge 1. An
+``AGC_LIMITS`` write while frozen leaves the code as it is, because the clamp
+applies only at a step. When
+``FREEZE`` is written 0 it loads at edge 1 in the same way. The first step can
+then be decided in the cycle after edge 1 and registered at edge 2, so the
+code register changes at edge 3 at the earliest and the pins at edge 4.
+
+While ``FREEZE`` is 1 the decision keeps its other rules:
+
+- Window results and clips go on arriving and are discarded, and
+  ``CHAIN_POWER<k>`` goes on updating.
+- From edge 2 on the hold-off counter is not loaded, because no step is
+  decided. It counts down while a chain runs and holds while none runs, as
+  before.
+- A window is spoiled by a running hold-off that overlaps it, the hold-off of
+  a dropped step included, and a result closes its window.
+
+The first window result after the release is judged like any other. It steps
+if its window overlapped no step and no running hold-off, also where the
+window started while frozen, because the code did not change during it. A
+clip after the release steps at once unless a hold-off runs.
 
 Outcomes where requests meet
 ----------------------------
@@ -236,6 +303,16 @@ Outcomes where requests meet
   clear is in progress.
 - **Gain code write while a chain runs.** An ``AGC_CODE`` write while any chain
   is not idle ends with ``apb_pslverr`` and has no effect.
+- **Gain freeze.** A ``FREEZE`` write is accepted whether chains run or not,
+  under the same rules as every access (it ends with ``apb_pslverr`` while the
+  ``clk_smp`` domain is in reset). A step that meets it, from a window result or a clip, lands, is
+  dropped or is never decided by the edge at which it is registered, as given
+  under Gain freeze. A ``RUN`` write, a start and a stop sequence leave
+  ``FREEZE`` unchanged, and while no chain runs the code holds anyway.
+  ``rst_smp_n`` clears ``FREEZE`` with the other registers, and ``presetn``
+  leaves it unchanged. An ``AGC_CODE`` write while any chain is not idle ends
+  with ``apb_pslverr``, frozen or not. While every chain is idle it is accepted
+  also while frozen, sets the code and leaves ``FREEZE`` set.
 - **Start and stop.** A ``RUN`` write is always accepted. A bit that rises
   starts the chain's start sequence and a bit that falls starts its stop
   sequence. A start that arrives while the chain is still draining waits until
