@@ -246,3 +246,31 @@ budget (10 ns outside the block), so its edges into and out of shift meet
 setup and hold at every scan flop and gate. The chains are listed in
 ``doc/interface.rst``, and their lengths come from the stitched netlist. Only the functional and shift modes are timed. A capture
 cycle on ``scan_clk`` is not one of the signed-off modes.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the gain freeze (``AGC_HOLDOFF.FREEZE``)
+patched into the top's routed database as an all-layer ECO
+(``eco/gain_freeze/README.rst``). The released base has no spare cells, so a
+metal-only change was not possible: the patch adds cells on every layer. The
+chain partitions are untouched, so their views (LEF, Liberty, GDS, netlist)
+are those of release 1.0, and the top places them where it did.
+``make handoff-eco`` writes the 1.1 views into
+``build/handoff_gain_freeze/handoff`` and compares the top's block LEF and
+standalone constraints with release 1.0's (``make handoff``).
+
+=========================  ==================================================
+View of the top            Release 1.1 against 1.0
+=========================  ==================================================
+GDS, netlists, SPEF        changed by the patch
+block LEF                  see ``release_compare.txt`` (``runs/eco_gain_freeze.rst``)
+standalone constraints     see ``release_compare.txt``; the clock arrivals that
+                           they hold come from the patched database
+Liberty of the block       rewritten from the patched database
+pins, pin order, outline   unchanged (sign-off ``frozen``)
+scan chain 8               one flop longer: ``freeze_reg`` follows
+                           ``holdoff[15]_reg``
+``ID``                     unchanged; software finds 1.1 by reading back
+                           ``FREEZE``
+=========================  ==================================================

@@ -6,6 +6,8 @@ name. A net of the patched netlist whose values equal those of a released net, a
 the registers, ports and macro outputs then confirms, is taken as that net, and the patch is the logic in front of
 each changed register input that has no such equal: the cone is cut wherever the released layout already has the
 function. Sign-off's equivalence check of the patched layout against the patched netlist proves the whole patch.
+Every net that changes at all on the random values is a candidate, since the proof rejects a false match; a rare
+one such as a register's write enable is then reused instead of being rebuilt from the address decode.
 
 The changed register inputs are found, not assumed: every register, clock gate, macro and output port of the patched
 netlist is compared with its released twin, by random values and then by proof, and the result must equal the ECO
@@ -26,7 +28,7 @@ import sys
 from pysat.solvers import Solver
 
 WIDTH = 4096        # random vectors
-MINIMUM_ONES = 64   # of WIDTH, for a net to be matched by its values
+MINIMUM_ONES = 1    # of WIDTH: a net that never changes is not matched by its values
 MASK = (1 << WIDTH) - 1
 SEQUENTIAL = re.compile(r"^(sg13g2_s?dfrbp|sg13g2_s?lgcp|sg13g2_dl[lh]|RM_IHPSG13|afton_chain$)")
 TIES = {"sg13g2_tiehi": 1, "sg13g2_tielo": 0}
@@ -279,6 +281,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--aliases", required=True, help="unnamed registers of the patched netlist and their twins")
     parser.add_argument("--inserted", nargs="*", default=[], help="ports that scan insertion rewires")
+    parser.add_argument("--slack", help="released setup slack by cell output (slack.tcl)")
+    parser.add_argument("--critical", type=float, default=0.8, help="ns: a released net under it is not reused")
     args = parser.parse_args()
 
     functions = read_functions(args.liberty)
@@ -399,18 +403,29 @@ def main():
 
     # RELEASED NETS BY VALUE
     # A released net is named by its driver's output, which keeps its name through buffering and resizing. Where
-    # several nets carry one function (a register's output and its buffered copies, say), eco.tcl takes the one whose
-    # driver lies nearest to the new cell.
+    # several nets carry one function (a register's output and its buffered copies, say), freeze.tcl takes the one
+    # whose driver lies nearest to the new cell. A net on a path with little setup slack is not reused, since a new
+    # load there slows the released path (a trial reusing the register block's address decode lost 0.43 ns at
+    # sign-off); its function is copied from further back, where the registers' outputs take the new loads.
     fanout = {}
     for cname in released.cells:
         for _, bit in released.inputs(cname):
             fanout[bit] = fanout.get(bit, 0) + 1
+    slack = {}
+    if args.slack:
+        for line in open(args.slack):
+            name, value = line.rsplit(None, 1)
+            slack[name] = float(value) if value not in ("INF", "inf") else float("inf")
+    critical = 0
     by_value = {}
     for bit, source in released.driver.items():
         cname, pin = source
         if cname == "port" or released.cells[cname]["type"] in TIES:
             continue
         if released.sequential(cname) and pin != "Q":
+            continue
+        if args.slack and slack.get(f"{cname}/{pin}", float("inf")) < args.critical:
+            critical += 1
             continue
         value = old_sim.value(bit)
         if informative(value):
@@ -496,7 +511,8 @@ def main():
               f"unnamed registers paired: {len(alias)}",
               f"new combinational cells: {len(order)} ({', '.join(f'{t} {n}' for t, n in sorted(types.items()))})",
               f"released nets reused at the cut: {len(cuts)}, each proved equal",
-              f"released nets of equal random values that the proof refuted: {refuted}"]
+              f"released nets of equal random values that the proof refuted: {refuted}",
+              f"released nets not reused, on paths under {args.critical} ns of setup slack: {critical}"]
     for cname, pin, bit, why in changed:
         report.append(f"  {cname}/{pin}: {why}")
     open(args.report, "w").write("\n".join(report) + "\n")

@@ -21,18 +21,18 @@ synth-eco: eco-sources
 patch-eco: synth-eco gds-agc gds-chain
 	mkdir -p $(ECO_DIR)/reports
 	$(call eco_step,patch,eco/gain_freeze/patch.sh eco/gain_freeze/cones.py eco/gain_freeze/rename.py eco/gain_freeze/netlist_json.tcl \
+		eco/gain_freeze/slack.tcl \
 		eco/gain_freeze/endpoints.txt eco/gain_freeze/released.sha256 build/$(TOP)/final.v $(ECO_DIR)/synth.v,\
 		eco/gain_freeze/patch.sh)
 
-# The patched database is routed in the patch stage, extracted by the release's own stage and mended on its routed
-# wires.
+# The patched database is routed in the patch stage, extracted corner by corner and mended on its routed wires.
 route-eco: patch-eco
 	$(call eco_stage,patch_route,,openroad,eco/gain_freeze/freeze.tcl,$(TOP_COMMON) eco/gain_freeze/common.tcl $(ECO_DIR)/patch.tcl \
 		build/$(TOP)/final.stamp)
 	python3 eco/gain_freeze/frozen.py $(ECO_DIR)/reports/freeze_swept.txt $(ECO_DIR)/frozen.toml
-	$(call eco_stage,route_rc,,openroad,flow/route_rc.tcl,$(TOP_COMMON) $(ECO_DIR)/patch_route.stamp)
+	$(call eco_stage,extract,,openroad,eco/gain_freeze/extract.tcl,$(TOP_COMMON) $(ECO_DIR)/patch_route.stamp)
 	$(call eco_stage,eco,,openroad,eco/gain_freeze/repair.tcl,$(TOP_COMMON) eco/gain_freeze/common.tcl \
-		$(ECO_DIR)/route_rc.stamp)
+		$(ECO_DIR)/extract.stamp)
 
 final-eco: route-eco
 	$(call eco_stage,final,,openroad,flow/final.tcl,$(TOP_COMMON) $(ECO_DIR)/eco.stamp)
@@ -146,3 +146,12 @@ eco-freeze-off-selftest:
 	if $(call freeze_off,1) > $(FREEZE_OFF_OUT)/selftest.log 2>&1; then echo "freeze_off passed with FREEZE held at 1"; exit 1; fi
 	grep -E '^freeze_off: FAIL \([0-9]+ inputs differ beyond the scan stitch, first .*code' $(FREEZE_OFF_OUT)/selftest.log
 	echo "freeze_off refused FREEZE held at 1 as expected"
+
+# LAYOUT CROP
+.PHONY: eco-crop
+eco-crop: gds-eco
+	ODB=$(ECO_DIR)/final.odb BOXES=$(ECO_DIR)/crop.boxes BOXES_MODE=w \
+		openroad -no_init -no_splash -threads 1 -exit eco/gain_freeze/crop.tcl
+	ODB=build/$(TOP)/final.odb BOXES=$(ECO_DIR)/crop.boxes BOXES_MODE=a SWEPT=$(ECO_DIR)/reports/freeze_swept.txt \
+		openroad -no_init -no_splash -threads 1 -exit eco/gain_freeze/crop.tcl
+	$(PYTHON_EXE) eco/gain_freeze/crop.py $(ECO_DIR)/crop.boxes doc/gain_freeze_crop.png

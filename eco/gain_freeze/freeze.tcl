@@ -14,6 +14,20 @@ file mkdir $reports
 # final.odb, and the wires of that route stay wherever the patch leaves a net alone.
 open_routed $released/eco.odb
 
+# RELEASED SLACK
+# The setup slack at every released pin that the patch reads, on the released extraction, before any edit.
+read_spef $released/final.spef
+set input [open $::env(BUILD_DIR)/patch.tcl]
+set patch_text [read $input]
+close $input
+foreach {match name pin} [regexp -all -inline {\{([^{} ]+)\} ([A-Z][A-Z0-9_]*)} $patch_text] {
+  set sta_pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]/$pin]
+  if {[llength $sta_pin] == 1} {
+    set released_slack($name/$pin) [get_property $sta_pin slack_max]
+  }
+}
+puts "released slack recorded at [array size released_slack] pins that the patch reads"
+
 # PATCH
 # patch.tcl (cones.py) names each new cell and where each of its inputs comes from: a new cell's output, a pin of
 # the released database (a register's output, or the driver of a net whose function the patch reuses), a port or a
@@ -192,7 +206,7 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A new cell starts at the mean of the released pins that it connects to, then of all its neighbours.
+# A new cell starts at the weighted mean of the released pins that it connects to, then of all its neighbours.
 proc place_new {cells} {
   foreach inst $cells {
     set placed($inst) 0
@@ -215,10 +229,15 @@ proc place_new {cells} {
           if {[info exists placed($neighbour)] && !$placed($neighbour)} {
             continue
           }
+          # A released register pulls four times as hard, so that the last gate of a cone stands by the register
+          # that it feeds (a trial lost 0.1 ns on two such wires of 45 fF), and a gate that reads registers stands
+          # by them, which keeps the wires that they gain short (a trial lost 0.16 ns on the released path from
+          # access_address[12]_reg).
+          set weight [expr {[[$neighbour getMaster] isSequential] && ![info exists placed($neighbour)] ? 4 : 1}]
           lassign [inst_center $neighbour] x y
-          incr sum_x $x
-          incr sum_y $y
-          incr count
+          incr sum_x [expr {$weight * $x}]
+          incr sum_y [expr {$weight * $y}]
+          incr count $weight
         }
       }
       if {$count > 0} {
@@ -280,6 +299,55 @@ for {set round 0} {$round < 3} {incr round} {
   puts "nearest drivers, round $round: $changed inputs moved"
   place_new $new_cells
 }
+
+# ISOLATION
+# A released net that a gate drives on a path with little slack takes the patch's loads through a buffer of their
+# own at its driver, so that the released path sees one small input instead of the new wires. Without it a first
+# trial lost 0.43 ns at sign-off on a released decode path (access_address[12]_reg to table_data_low[9]_reg), whose
+# nets had gained loads. A register's output keeps the new loads itself: buffered there, the access_address nets
+# crossed the band cut west of the center twice and took it over its 60% of the tracks (416 nets).
+set isolation_slack 1.5
+set isolated 0
+set released_nets [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [info exists pins_before([$net getName])]
+        && [lsearch -exact {CLK SCD SCE RESET_B} $pin] < 0} {
+      dict lappend released_nets [$net getName] $iterm
+    }
+  }
+}
+dict for {name loads} $released_nets {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [lsearch -exact $new_cells [$driver getInst]] >= 0 || [[[$driver getInst] getMaster] isSequential]} {
+    continue
+  }
+  set key [string map {\\ ""} [[$driver getInst] getName]]/[[$driver getMTerm] getName]
+  if {![info exists released_slack($key)] || $released_slack($key) >= $isolation_slack} {
+    continue
+  }
+  set buffer_name eco_freeze_isolate_[incr isolated]
+  set buffer [odb::dbInst_create $block [master sg13g2_buf_2] $buffer_name]
+  lappend new_cells $buffer
+  [$buffer findITerm A] connect $net
+  set isolated_net [output_net $buffer X]
+  foreach load $loads {
+    $load disconnect
+    $load connect $isolated_net
+  }
+  lassign [inst_center [$driver getInst]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+puts "released nets under $isolation_slack ns of slack that now feed the patch through a buffer: $isolated"
 
 set scan_neighbour {holdoff[15]_reg}
 set neighbour [find_inst $scan_neighbour]

@@ -9,12 +9,15 @@ set reports $::env(BUILD_DIR)/reports
 set drc_report $reports/repair_drc.rpt
 
 # ROUTED PATCH
-# The patched route and its extraction in a session of its own (route_rc.tcl), as in the release's ECO stage.
+# The patched route and its extraction in a session of its own (extract.tcl), as in the release's ECO stage.
 open_routed $::env(BUILD_DIR)/route.odb
-read_spef $::env(BUILD_DIR)/route.spef
+read_spef -corner slow $::env(BUILD_DIR)/route_slow.spef
+read_spef -corner fast $::env(BUILD_DIR)/route_fast.spef
 
 # MARGINS
-# The flow's extraction reads setup about 0.2 ns better than sign-off's, as in the release's ECO stage.
+# Each corner reads the extraction scaled as sign-off scales it (extract.tcl). Setup is mended to 0.25 ns, so that
+# the patched top stays within the record's 2% of the period (0.147 ns) of release 1.0's +0.300 ns; the patch's
+# decision paths read +0.110 ns at sign-off when mended to 0.05 ns only. Released paths read +0.300 ns or more.
 set eco_setup_margin [expr {$setup_margin + 0.25}]
 set electrical [report_slack "routed patch" $reports/repair_before_checks.txt]
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 -corner slow > $reports/repair_before_setup.txt
