@@ -244,7 +244,7 @@ signoff:
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_OUT := build/ci
-CI_STEPS := model-test ci-bench ci-bench-chain ci-bench-eco ci-model-eco eco-cones-selftest ci-lock-chain ci-flow check-floorplan-selftest ci-early-chain synth-agc ci-early-agc \
+CI_STEPS := model-test ci-bench ci-bench-chain ci-bench-eco ci-model-eco ci-lock-chain ci-flow check-floorplan-selftest ci-early-chain synth-agc ci-early-agc eco-cones-selftest \
 	four-state $(CHECK_SELFTESTS) handoff-selftest
 
 ci-flow: global-place-chain check-floorplan

@@ -23,11 +23,14 @@ if dbu is None or not items["new"] or not items["swept"]:
     sys.exit(f"crop: {boxes_file} lacks its units, the new cells or the swept cells")
 
 # WINDOW
-# The window holds every new and swept cell, with a margin of a tenth of its size.
-window = db.Box()
-for box in items["new"] + items["swept"]:
-    window += box
-window = window.enlarged(window.width() // 10, window.height() // 10)
+# The window holds the middle 80% of the new and swept cells in each direction, with a margin of half its size:
+# a few isolation buffers and the freeze flop stand far from the rest.
+centers = sorted(box.center().x for box in items["new"] + items["swept"]), \
+    sorted(box.center().y for box in items["new"] + items["swept"])
+low = [values[len(values) // 10] for values in centers]
+high = [values[(len(values) * 9) // 10] for values in centers]
+window = db.Box(low[0], low[1], high[0], high[1])
+window = window.enlarged(window.width() // 2, window.height() // 2)
 
 layout = db.Layout()
 layout.dbu = 1.0 / dbu

@@ -110,11 +110,12 @@ eco_cones = python3 eco/gain_freeze/cones.py $(ECO_SELFTEST)/released.json $(ECO
 	--liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --inserted 'scan_out*' --tcl $(ECO_SELFTEST)/$(2).tcl \
 	--report $(ECO_SELFTEST)/$(2).txt --aliases $(ECO_SELFTEST)/$(2).aliases > $(ECO_SELFTEST)/$(2).log 2>&1
 
-eco-cones-selftest: synth-agc synth-eco
+# A clean checkout has no routed chain, so the chain's pin directions come from its placed views.
+eco-cones-selftest: synth-agc synth-eco early-views-chain
 	mkdir -p $(ECO_SELFTEST)
-	NETLIST=build/$(TOP)/synth.v JSON=$(ECO_SELFTEST)/released.json CHAIN_DIR=build/$(CHAIN) \
+	NETLIST=build/$(TOP)/synth.v JSON=$(ECO_SELFTEST)/released.json CHAIN_DIR=build/afton_chain_early \
 		yosys -q -c eco/gain_freeze/netlist_json.tcl
-	NETLIST=$(ECO_DIR)/synth.v JSON=$(ECO_SELFTEST)/patched.json CHAIN_DIR=build/$(CHAIN) \
+	NETLIST=$(ECO_DIR)/synth.v JSON=$(ECO_SELFTEST)/patched.json CHAIN_DIR=build/afton_chain_early \
 		yosys -q -c eco/gain_freeze/netlist_json.tcl
 	$(call eco_cones,eco/gain_freeze/endpoints.txt,plan) || { cat $(ECO_SELFTEST)/plan.log; exit 1; }
 	grep -F 'register inputs changed: 28 (as planned)' $(ECO_SELFTEST)/plan.log
