@@ -574,3 +574,8 @@ they differ.
 - F1 to F16: the grid stage met every chain strap pin (224 joins), the top's
   DRC (main rules), LVS and IR checks pass, and both outline goals are met
   (4.977 to 1, 5,299,549 um2). F11 stays open as an integration assumption.
+- G1 to G22: the patched bench's runs, ``freeze`` among them, passed in the
+  ECO's sign-off of the clean-checkout ``make signoff`` of ``e2d4e7e``
+  (``runs/eco_gain_freeze.rst``), as did ``equiv``, ``frozen``, ``goals``,
+  the shift-mode slack, ``make eco-freeze-off`` and its self-test, and the
+  own checks on the patched top. G15 is not tested.

@@ -264,10 +264,12 @@ standalone constraints with release 1.0's (``make handoff``).
 View of the top            Release 1.1 against 1.0
 =========================  ==================================================
 GDS, netlists, SPEF        changed by the patch
-block LEF                  see ``release_compare.txt`` (``runs/eco_gain_freeze.rst``)
-standalone constraints     see ``release_compare.txt``; the clock arrivals that
-                           they hold come from the patched database
-Liberty of the block       rewritten from the patched database
+block LEF                  equal to 1.0's
+standalone constraints     the clock arrival lines only (6 to 12 a file): the
+                           register nearest the mean ``clk_smp`` arrival is
+                           another one, 10.7 ps earlier at slow
+Liberty of the block       rewritten from the patched database; its checks
+                           against the layout pass (19 of 19 hand-off checks)
 pins, pin order, outline   unchanged (sign-off ``frozen``)
 scan chain 8               one flop longer: ``freeze_reg`` follows
                            ``holdoff[15]_reg``

@@ -183,7 +183,10 @@ match the link, so a stopped chain takes no part. In each cycle, in this order:
    largest result is compared with the thresholds. Above ``high`` steps the
    code down, below ``low`` steps it up.
 
-The thresholds are strict, so a result equal to a threshold causes no step. A
+From release 1.1, no step is decided while ``AGC_HOLDOFF.FREEZE`` is 1, and a
+step registered in the cycle before ``FREEZE`` loads is dropped
+(``doc/interface.rst``, Gain freeze). The thresholds are strict, so a result
+equal to a threshold causes no step. A
 window counts from the cycle after the previous common result, or from a
 running bit rising, to its own result. Strobes that arrive from only some of
 the running chains are discarded.

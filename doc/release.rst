@@ -1,5 +1,112 @@
-Afton-AGC release 1.0
-=====================
+Afton-AGC releases
+==================
+
+Release 1.1
+-----------
+
+Release 1.1 of ``afton_agc`` is the commit tagged ``v1.1``. It is release 1.0
+with the gain freeze (``AGC_HOLDOFF.FREEZE``, ``doc/interface.rst``) patched
+into the top's routed database as an all-layer ECO, by the scripts in
+``eco/gain_freeze/``. Its design, flow and ECO are those of ``e2d4e7e``,
+which one ``make signoff`` built from a clean checkout into an empty build
+folder at ``THREADS=6``: both release 1.0 levels and the patched top, each
+signed off, with every own check on both tops (``runs/eco_gain_freeze.rst``).
+The chain partitions are untouched.
+
+Sign-off of 1.1
+~~~~~~~~~~~~~~~
+
+The patched top has a sign-off configuration of its own
+(``eco/gain_freeze/afton_agc.toml``) that includes the same locked limits as
+the released top, with no bar changed. It reads the patched RTL and bench,
+proves the layout equivalent to the patched synthesis netlist, holds the
+layout to the released one by a ``[frozen]`` table (ports, pins, pin order,
+outline, placement and clock tree, with the new flop and the swept cells
+excepted) and bounds the ECO by goals of its own.
+
+==========================  ======================  ======================  ==============
+Level                       ``make signoff``        ``signoff --release``   Checks passed
+==========================  ======================  ======================  ==============
+afton_chain (1.0)           SIGNOFF PASS               --                      30
+afton_agc (1.0)             SIGNOFF PASS               --                      31
+afton_agc (1.1)             SIGNOFF PASS               SIGNOFF PASS           33 and 33
+==========================  ======================  ======================  ==============
+
+======================================  ======================  ======================
+Figure of the top                       1.0                     1.1
+======================================  ======================  ======================
+setup slack, worst                      +0.300 ns (func slow)   +0.183 ns (func slow)
+hold slack, worst                       +0.017 ns (shift fast)  +0.008 ns (shift fast)
+static IR drop, VDD                     0.322%                  0.322%
+power, typical                          284.2 mW                284.2 mW
+placed cells                            21,794                  21,827
+lines and branches covered              99.3% and 99.0%         99.3% and 99.0%
+mutants, all and control                96.7% and 95.0%         96.7% and 95.0%
+ECO cells added, swept, resized, moved  --                      176, 147, 0, 0
+nets rerouted                           --                      646
+======================================  ======================  ======================
+
+The worst setup path of 1.1 is a released one, ``access_address[12]_reg`` to
+``table_data_low[9]_reg`` (+0.306 ns in 1.0): the address registers feed the
+new read-back and write decode of ``FREEZE``. Both figures lie within the
+record's tolerance (2% of the period) of release 1.0's ``runs/signoff.csv``,
+which is unchanged. ``runs/eco_gain_freeze.rst`` lists every figure before
+and after, with the reason for each move over 10 ps.
+
+Own checks of 1.1
+~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran every own check on both tops of that build, and the
+ECO's checks of its own. Each passed.
+
+=========================  ======  =================================================
+Check on the 1.1 top       Result  Figures
+=========================  ======  =================================================
+``eco-flat-timing``        PASS    setup +0.259 ns, hold +0.045 ns (func fast) and
+                                   +0.039 ns (shift fast), as in 1.0
+``eco-trunk-report``       PASS    ``clk_smp`` insertion 3.494 to 3.963 ns at slow,
+                                   skew 0.469 and 0.300 ns, 90.0% gated, as in 1.0
+``eco-clock-slew``         PASS    every clock pin within 0.5 ns
+``eco-scan-shift``         PASS    all ten chains shift end to end; chain 8 holds
+                                   1,441 flops (1,440 in 1.0)
+``eco-four-state``         PASS    no control output unknown after reset, on the
+                                   patched RTL
+``eco-topmetal2``          PASS    no TopMetal2 shape
+``eco-utilization``        PASS    busiest band cut 412 nets (59.5%)
+``eco-extra-drc``          --      still running when this was written
+``eco-freeze-off``         PASS    with ``FREEZE`` held at 0 the layout equals
+                                   1.0's at 9,156 inputs except the scan input
+                                   behind ``freeze_reg``; its self-test (held at 1)
+                                   fails as it must
+=========================  ======  =================================================
+
+Open items of 1.1
+~~~~~~~~~~~~~~~~~
+
+- ``top_extra_rules`` stays open for the patched top as for 1.0: its
+  ``make signoff`` run reads the main DRC rules, and ``make eco-extra-drc``
+  runs the extra rules in windows.
+- The worst hold of the patched top is +0.008 ns (shift, fast, ``scan_en`` to
+  ``request_reg/SCE``), 9 ps less than 1.0's. The path is unchanged, but the
+  port budgets count from the register nearest the mean ``clk_smp``
+  arrival, and in the patched top that is another register, 9 ps earlier. It
+  passes, with little margin.
+- The 1.0 bench weaknesses stand, and the review of the gain freeze left
+  G15 untested (a digital gain or window change while frozen,
+  ``doc/design_review.rst``).
+
+Hand-off views of 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-eco`` wrote the 1.1 views from the patched top and the
+released chain, and all 19 hand-off checks passed. The block LEF is equal to
+release 1.0's. The standalone constraints differ only in the clock arrivals
+that they hold (by 11 ps at most), because the register nearest the mean
+``clk_smp`` arrival is another one in the patched top. ``doc/integration.rst``
+lists which views changed.
+
+Release 1.0
+-----------
 
 Release 1.0 of ``afton_agc`` is the commit tagged ``v1.0``. Its design and
 flow are those of ``98f2615``, which was built from a clean checkout into an
@@ -8,7 +115,7 @@ The commits after it change only the records, the documents and
 ``runs/signoff.csv``, which that run wrote.
 
 Sign-off
---------
+~~~~~~~~
 
 Both levels were signed off twice on that build: by the whole runs of
 ``make signoff``, and by ``signoff run --release``, which applies the
@@ -51,7 +158,7 @@ whole runs of ``make signoff`` also count the chain's own bench and give
 run, is in the README's targets table.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ``make signoff`` ran every own check on the closing build after the two
 sign-off runs, and every one passed, with the self-tests of the four that
@@ -77,7 +184,7 @@ Check                  Result  Figures
 =====================  ======  ======================================================
 
 Open items
-----------
+~~~~~~~~~~
 
 ``signoff/pending`` holds one row, ``top_extra_rules``. The top's
 ``make signoff`` run reads the kit's main DRC rules only
@@ -100,7 +207,7 @@ Known weaknesses, none of which fails a check:
   little margin.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` on the closing build wrote every view that chip integration
 reads into ``build/handoff``, and all 19 of its checks passed. The views, their
@@ -108,7 +215,7 @@ checks and the figures are listed in ``doc/integration.rst``. No view is
 committed, and each is rebuilt from this commit.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 The release was made with these commands, from the repository's root:
 

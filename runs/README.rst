@@ -40,6 +40,10 @@ clean checkout 26376ce, top            GDS              +0.257    0.00      +0.0
 chain views without drivers, top       GDS              +0.300    0.00      -0.031   0           0      5,299,549 (die)  ``closing.rst``
 clean checkout 98f2615, chain          GDS              +0.259    0.00      +0.057   0           0      --               ``closing.rst``
 clean checkout 98f2615, top            GDS              +0.300    0.00      +0.017   0           0      5,299,549 (die)  ``closing.rst``
+top 1.1, ECO T1, random-value cuts     GDS              -0.773    --        --       0           --     5,299,549 (die)  ``eco_gain_freeze.rst``
+top 1.1, ECO T3, kept decision nets    GDS              -0.128    --        --       0           --     5,299,549 (die)  ``eco_gain_freeze.rst``
+top 1.1, ECO T5, critical nets kept    GDS              +0.110    0.00      +0.012   0           0      5,299,549 (die)  ``eco_gain_freeze.rst``
+top 1.1, ECO T8, release candidate     GDS              +0.183    0.00      +0.008   0           0      5,299,549 (die)  ``eco_gain_freeze.rst``
 =====================================  ===============  ========  ========  =======  ==========  =====  ===============  ==========================
 
 The top's placement reads the chain's views, which were written from the
