@@ -57,7 +57,7 @@ Own checks of 1.1
 ~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ran every own check on both tops of that build, and the
-ECO's checks of its own. Each passed.
+ECO's checks of its own. Each passed (28 steps, 0 failed).
 
 =========================  ======  =================================================
 Check on the 1.1 top       Result  Figures
@@ -73,7 +73,8 @@ Check on the 1.1 top       Result  Figures
                                    patched RTL
 ``eco-topmetal2``          PASS    no TopMetal2 shape
 ``eco-utilization``        PASS    busiest band cut 412 nets (59.5%)
-``eco-extra-drc``          --      still running when this was written
+``eco-extra-drc``          PASS    6 windows, 272 rules, no marker, 44 to 53
+                                   minutes a window
 ``eco-freeze-off``         PASS    with ``FREEZE`` held at 0 the layout equals
                                    1.0's at 9,156 inputs except the scan input
                                    behind ``freeze_reg``; its self-test (held at 1)

@@ -200,7 +200,7 @@ Own checks and hand-off on the patched top
 ------------------------------------------
 
 ``make signoff`` ran every own check on both tops of that build, and the
-ECO's checks of its own. Each passed.
+ECO's checks of its own. Each passed (28 steps, 0 failed).
 
 =========================  ======  =================================================
 Check on the 1.1 top       Result  Figures
@@ -216,7 +216,8 @@ Check on the 1.1 top       Result  Figures
                                    patched RTL
 ``eco-topmetal2``          PASS    no TopMetal2 shape
 ``eco-utilization``        PASS    busiest band cut 412 nets (59.5%)
-``eco-extra-drc``          --      still running when this was written
+``eco-extra-drc``          PASS    6 windows, 272 rules, no marker, 44 to 53
+                                   minutes a window
 ``eco-freeze-off``         PASS    with ``FREEZE`` held at 0 the layout equals
                                    1.0's at 9,156 inputs except the scan input
                                    behind ``freeze_reg``; its self-test (held at 1)
@@ -229,3 +230,47 @@ Each standalone constraint file differs from 1.0's in the clock arrival lines
 only, 6 to 12 lines a file, because the register nearest the mean arrival is
 another one (``u_register_block.register_value_decoded[12]_reg`` in 1.0,
 ``g_band[3].u_band.hist_count[13]_reg`` in 1.1, 10.7 ps earlier at slow).
+
+Clean-checkout run
+------------------
+
+The repository at ``e2d4e7e`` was cloned into an empty folder, ``build/``
+linked to a new empty folder under ``/var/cache``, and ``make signoff`` run
+with an empty ``HOME`` at ``THREADS=6``. Its 28 steps, with their minutes:
+
+=========================  ======  =====  ================================================
+Step                       Result  Min    Verdict line
+=========================  ======  =====  ================================================
+build-chain                PASS    18
+signoff-chain              PASS    11     SIGNOFF PASS afton_chain: 30 passed
+build-agc                  PASS    22
+signoff-agc                PASS    10     SIGNOFF PASS afton_agc: 31 passed
+flat-timing, trunk-report  PASS    1, 1
+clock-slew, four-state     PASS    1, 0
+scan-shift                 PASS    8
+topmetal2, utilization     PASS    0, 0
+extra-drc                  PASS    53     6 windows, 272 rules, no markers
+four layout self-tests     PASS    0-1
+build-eco                  PASS    14     patched, routed, repaired, GDS
+signoff-eco                PASS    9      SIGNOFF PASS afton_agc: 33 passed
+eco-flat-timing            PASS    1
+eco-trunk-report           PASS    1
+eco-clock-slew             PASS    1
+eco-scan-shift             PASS    7
+eco-four-state             PASS    0
+eco-topmetal2              PASS    0
+eco-utilization            PASS    0      412 nets at the busiest band cut
+eco-freeze-off             PASS    0      and its self-test
+eco-extra-drc              PASS    53     6 windows, 272 rules, no markers
+=========================  ======  =====  ================================================
+
+The whole run took 2 h 27 min, and its last line read ``28 passed, 0 failed``. The patched top's extra-DRC run waits for the
+released top's, to keep twelve KLayout sessions from running at once. The
+machine had 6 GB in use while the six windows of one run ran, so the two
+could run side by side and save about 50 minutes; that was not tried.
+
+``signoff run eco/gain_freeze/afton_agc.toml --release -j 4`` on the same
+build gave SIGNOFF PASS (33 checks, ``record`` within 2% of release 1.0's
+``runs/signoff.csv``) in 11 minutes. The signed-off counts include
+``record``, which a run without ``--record`` compares with
+``runs/signoff.csv``.
