@@ -81,7 +81,8 @@
       "+test=reset_smp",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=nco"
+      "+test=nco",
+      "+test=freeze"
     ]
   },
   "spec": "doc/plan.rst",

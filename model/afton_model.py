@@ -359,6 +359,11 @@ class GainDecision:
         self.window_clean = False
         self.window_opens = False
         self.previous_running = 0
+        self.frozen = 0
+
+    def write_code(self, code):
+        # AGC_CODE is accepted only while every chain is idle, frozen or not.
+        self.code = code
 
     def take_step(self, direction):
         code = self.code + direction
@@ -366,7 +371,20 @@ class GainDecision:
         self.holdoff = max(HOLDOFF_MIN, self.config.holdoff)
         self.window_clean = False
 
-    def step(self, running, strobe, clip, powers):
+    # freeze is the value of a FREEZE write that loads at the edge ending this cycle
+    def step(self, running, strobe, clip, powers, freeze=None):
+        before = self.code
+        self.decide(running, strobe, clip, powers)
+
+        # The step decided in the cycle of the FREEZE load is dropped, and its
+        # hold-off still runs.
+        if freeze is not None:
+            if freeze and not self.frozen:
+                self.code = before
+            self.frozen = freeze
+        return self.code
+
+    def decide(self, running, strobe, clip, powers):
         # idle
         if running == 0:
             self.previous_running = 0
@@ -382,6 +400,10 @@ class GainDecision:
         if self.holdoff:
             self.holdoff -= 1
             self.window_clean = False
+            return self.code
+
+        # frozen: clips and window results are discarded
+        if self.frozen:
             return self.code
 
         # clip

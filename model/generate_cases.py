@@ -1,13 +1,14 @@
 import math
 import os
 import sys
+from collections import deque
 
 import numpy as np
 
 from afton_model import (
     CHAINS, HARMONICS, Chain, ChainConfig, DecisionConfig, GainDecision, ReferenceBank,
     histogram_bin, is_clipping, pack_lanes, pack_reference, pack_samples, sat,
-    unpack_outputs, REFERENCE_WIDTH, SAMPLE_WIDTH,
+    unpack_outputs, REFERENCE_WIDTH, SAMPLE_WIDTH, STATUS_DELAY,
 )
 
 PREFIX = 7                                                # running zero samples ahead of every case
@@ -257,8 +258,16 @@ class DecisionScript:
     83:80   clip mask
     79:24   power of chains 3 to 0, 14 bits each (chain 0 in 37:24)
     23:8    expected hold-off counter after this cycle
+    7       a FREEZE write loads at the edge that ends this cycle
+    6       the value of that write
     5:0     expected code after this cycle
     ======  ==========================================================
+
+    Kind 2, an AGC_CODE write while every chain is idle. It sets the code
+    from bits 5:0 and leaves FREEZE and the hold-off counter as they are.
+
+    Kind 3, an AGC_LIMITS write, lowest code in bits 5:0 and highest in
+    13:8. It leaves the code as it is, since the clamp applies only at a step.
 
     Kind 15 ends the file.
 
@@ -267,7 +276,9 @@ class DecisionScript:
     every running chain strobes, and no step was taken and the hold-off
     counter was never above zero in any of its cycles. The code after a step
     is min(highest, max(lowest, code +- 1)), and a step at a limit still loads
-    the hold-off counter.
+    the hold-off counter. While FREEZE is set no step is taken and the hold-off
+    counter is not loaded. A step decided in the cycle that ends with the
+    FREEZE load is dropped, but loads the hold-off counter.
     """
 
     def __init__(self):
@@ -284,19 +295,30 @@ class DecisionScript:
         word |= (highest << 16) | (lowest << 8) | code
         self.words.append(word)
 
-    def cycle(self, running, strobe=0, clip=0, powers=None):
+    def cycle(self, running, strobe=0, clip=0, powers=None, freeze=None):
         if powers is not None:
             self.powers = list(powers)
         before = self.decision.code
-        code = self.decision.step(running, strobe, clip, self.powers)
+        code = self.decision.step(running, strobe, clip, self.powers, freeze)
         if code != before:
             self.steps += 1
         word = (running << 88) | (strobe << 84) | (clip << 80)
         for chain in range(CHAINS):
             word |= self.powers[chain] << (24 + 14 * chain)
         word |= (self.decision.holdoff << 8) | code
+        if freeze is not None:
+            word |= (2 | freeze) << 6
         self.words.append(word)
         return code
+
+    def write_code(self, code):
+        self.decision.write_code(code)
+        self.words.append((2 << 92) | code)
+
+    def write_limits(self, lowest, highest):
+        self.decision.config.lowest = lowest
+        self.decision.config.highest = highest
+        self.words.append((3 << 92) | (highest << 8) | lowest)
 
     def idle(self, count, running, strobe=0, clip=0):
         for _ in range(count):
@@ -400,6 +422,226 @@ def agc_decision(folder):
     print(f"agc_decision: {len(script.words)} lines, {script.steps} code changes")
 
 
+def gain_freeze_decision(folder):
+    """Common gain decision with FREEZE (AGC_HOLDOFF bit 31), for the bench's freeze run.
+
+    Same format as agc_decision_cases.hex (DecisionScript). Counted from edge
+    0, the edge that accepts the AGC_HOLDOFF write, FREEZE loads at edge 1,
+    which ends the cycle marked in bit 7. A clip decided in cycle c is
+    registered at the edge that ends c, so it lands when that edge is edge 0 or
+    earlier, is dropped when it is edge 1, and is never decided after that.
+    """
+    script = DecisionScript()
+    high = [5000] * CHAINS
+    weak = [10] * CHAINS
+    clip_cycle = 10
+
+    def run(count, running=0xF, clips=(), freezes=None):
+        freezes = freezes or {}
+        return [script.cycle(running, clip=0x2 if cycle in clips else 0, freeze=freezes.get(cycle))
+                for cycle in range(count)]
+
+    # FREEZE loaded in each cycle around a clip's decision, then released
+    # and probed with clips inside and after the hold-off
+    for offset in range(-2, 4):
+        load = clip_cycle - offset + 1
+        script.configure(code=32, low=100, high=4000, holdoff=16)
+        codes = run(40, clips=(clip_cycle, 22, 28), freezes={load: 1, 20: 0})
+        expected = 31 if offset <= 0 else 32
+        if codes[clip_cycle] != expected or codes[load] != expected:
+            raise AssertionError(f"FREEZE at offset {offset}: code {codes[clip_cycle]} after the clip")
+        final = 30 if offset <= 0 else 31
+        if codes[-1] != final or codes[27] != (expected if offset <= 1 else 31):
+            raise AssertionError(f"FREEZE at offset {offset}: codes {codes[20:]} after the release")
+
+    # release in each cycle around a clip's decision, then a clip four cycles later
+    release_clip = 2 * clip_cycle
+    for offset in range(-2, 4):
+        load = release_clip - offset + 1
+        script.configure(code=32, low=100, high=4000, holdoff=16)
+        codes = run(60, clips=(release_clip, release_clip + 4), freezes={2: 1, load: 0})
+        landed = offset >= 2
+        if codes[release_clip] != (31 if landed else 32) or codes[release_clip + 4] != 31:
+            raise AssertionError(f"release at offset {offset}: codes {codes[release_clip:release_clip + 5]}")
+
+    # frozen across window results above and below the thresholds and clips,
+    # then released in mid-window: the window that started frozen steps
+    script.configure(code=32, low=100, high=4000, holdoff=16)
+    script.cycle(0xF, freeze=1)
+    codes = script.windows(4, 0xF, 64, high, clips={5: 0x1, 63: 0x8, 100: 0x4})
+    codes += script.windows(4, 0xF, 64, weak, clips={30: 0x2})
+    if set(codes) != {32}:
+        raise AssertionError(f"frozen: codes at window ends {codes}")
+    script.idle(20, 0xF, clip=0x0)
+    script.cycle(0xF, freeze=0)
+    codes = script.windows(1, 0xF, 64, weak)
+    if codes != [33]:
+        raise AssertionError(f"first window after the release: {codes}")
+
+    # the hold-off counts down while frozen and holds while no chain runs
+    script.configure(code=32, low=100, high=4000, holdoff=100)
+    codes = run(60, clips=(5,), freezes={10: 1})
+    run(200, running=0x0, freezes={70: 0})
+    codes = run(60, clips=range(60))
+    if codes.index(30) != 46:
+        raise AssertionError(f"hold-off after the freeze ends at {codes.index(30)}, not 100 - 54")
+
+    # a window overlapped by a hold-off running while frozen is spoiled,
+    # both after a step that landed and after a dropped one
+    for load in (12, clip_cycle):
+        first = 31 if load > clip_cycle else 32
+        script.configure(code=32, low=100, high=4000, holdoff=100)
+        codes = []
+        for cycle in range(4 * 64):
+            last = cycle % 64 == 63
+            freeze = {load: 1, 100: 0}.get(cycle)
+            code = script.cycle(0xF, 0xF if last else 0, 0x1 if cycle == clip_cycle else 0,
+                                high if last else None, freeze)
+            if last:
+                codes.append(code)
+        if codes != [first, first, first - 1, first - 1]:
+            raise AssertionError(f"spoiled windows with FREEZE loaded at {load}: {codes}")
+
+    # set while idle, held across a start and a stop
+    script.configure(code=32, low=100, high=4000, holdoff=16)
+    script.idle(10, 0x0)
+    script.cycle(0x0, freeze=1)
+    script.idle(10, 0x0)
+    codes = script.windows(3, 0xF, 64, high, clips={20: 0x1})
+    script.idle(30, 0x0, clip=0xF)
+    codes += script.windows(2, 0x5, 64, weak, clips={40: 0x4})
+    if set(codes) != {32}:
+        raise AssertionError(f"frozen across a start and a stop: {codes}")
+    script.cycle(0x5, freeze=0)
+    if script.cycle(0x5, clip=0x1) != 31:
+        raise AssertionError("no step for a clip after the release")
+
+    # AGC_CODE written while frozen and idle leaves FREEZE set
+    script.configure(code=32, low=100, high=4000, holdoff=16)
+    script.cycle(0xF, freeze=1)
+    script.idle(10, 0x0)
+    script.write_code(40)
+    codes = run(30, clips=(5, 20))
+    codes += run(30, clips=(5,), freezes={2: 0})
+    if codes[:30] != [40] * 30 or codes[-1] != 39:
+        raise AssertionError(f"AGC_CODE written while frozen: {codes}")
+
+    # a reset clears FREEZE
+    script.configure(code=32, low=100, high=4000, holdoff=16)
+    script.cycle(0xF, freeze=1)
+    script.configure(code=32, low=100, high=4000, holdoff=16)
+    if run(3, clips=(1,))[1] != 31:
+        raise AssertionError("FREEZE survived the reset")
+
+    script.end()
+    write_hex(os.path.join(folder, "gain_freeze_decision_cases.hex"), script.words, 24)
+    print(f"gain_freeze_decision: {len(script.words)} lines, {script.steps} code changes")
+
+
+class ChainGroup:
+    """Four chain models whose status outputs drive a DecisionScript.
+
+    The reference is zero, and every input part is +-amplitude plus a small
+    noise, so no sample clips. Each decision cycle takes the running mask of
+    the samples whose power and strobe it receives, as the link does.
+    """
+
+    def __init__(self, script, seed):
+        self.script = script
+        self.chains = [Chain() for _ in range(CHAINS)]
+        self.configs = [ChainConfig(window_log2=6) for _ in range(CHAINS)]
+        self.runs = deque([0] * STATUS_DELAY)
+        self.previous = 0
+        self.rng = np.random.default_rng(seed)
+        self.strobes = []
+
+    def cycle(self, run, amplitude, freeze=None):
+        restart = 1 if run & ~self.previous else 0
+        self.previous = run
+        strobe = 0
+        clip = 0
+        powers = []
+        for chain in range(CHAINS):
+            signs = self.rng.integers(0, 2, size=8) * 2 - 1
+            noise = self.rng.integers(-2, 3, size=8)
+            parts = [int(amplitude * sign + extra) for sign, extra in zip(signs, noise)]
+            samples = list(zip(parts[0::2], parts[1::2]))
+            outputs = self.chains[chain].step(samples, [ZERO_SAMPLES] * HARMONICS, run >> chain & 1,
+                                              restart, self.configs[chain])
+            strobe |= outputs.power_strobe << chain
+            clip |= outputs.clip << chain
+            powers.append(outputs.power)
+        self.runs.append(run)
+        running = self.runs.popleft()
+        self.strobes.append(strobe & running)
+        return self.script.cycle(running, strobe, clip, powers, freeze)
+
+    def run(self, count, run, amplitude, freezes=None):
+        freezes = freezes or {}
+        return [self.cycle(run, amplitude, freezes.get(index)) for index in range(count)]
+
+
+def gain_freeze_config(folder):
+    """Chain configuration and limits written while frozen, for the bench's freeze run.
+
+    Same format as agc_decision_cases.hex (DecisionScript), with the masks and
+    powers from four chain models (ChainGroup). Windows are 2^6 on every chain
+    and the thresholds 100 and 600.
+
+    Running: the chains run at about 3,200 per cycle. While frozen, chain 2's
+    gain goes from 32 to 80, chain 0's window exponent from 6 to 8 with eight
+    samples of its window taken, and the highest code to 30. FREEZE is released
+    in that window, which the other chains end four times, and its result is
+    the first that steps, down to the new highest code.
+
+    Idle: while frozen and idle, chain 1's exponent goes to 7, chain 3's gain
+    to 64, the code to 20 and the lowest code to 30. The chains start at about
+    50 per cycle, the first common result (after 128 samples) is discarded,
+    FREEZE is released, and the next result steps up to the lowest code.
+    """
+    script = DecisionScript()
+
+    # running, changes while frozen
+    script.configure(code=40, low=100, high=600, holdoff=16)
+    group = ChainGroup(script, 20250115)
+    codes = group.run(100, 0xF, 20, freezes={90: 1})
+    if codes[STATUS_DELAY + 63] != 39 or codes[-1] != 39:
+        raise AssertionError(f"running: codes {codes[60:70]} before the freeze")
+    codes += group.run(100, 0xF, 20)
+    group.configs[2].gain = 80
+    group.configs[0].window_log2 = 8
+    script.write_limits(0, 30)
+    codes += group.run(130, 0xF, 20, freezes={10: 0})
+    codes += group.run(200, 0xF, 20)
+    results = [cycle for cycle, strobe in enumerate(group.strobes) if strobe == 0xF]
+    window_end = STATUS_DELAY + 192 + 255
+    if results != [STATUS_DELAY + 63, STATUS_DELAY + 127, STATUS_DELAY + 191, window_end]:
+        raise AssertionError(f"running: common results at {results}")
+    if set(codes[90:window_end]) != {39} or set(codes[window_end:]) != {30}:
+        raise AssertionError(f"running: codes {codes[window_end - 2:window_end + 2]} at the first result")
+
+    # idle, changes while frozen, then a start
+    script.configure(code=40, low=100, high=600, holdoff=16)
+    group = ChainGroup(script, 20250116)
+    group.run(10, 0x0, 0, freezes={5: 1})
+    group.configs[1].window_log2 = 7
+    group.configs[3].gain = 64
+    script.write_code(20)
+    script.write_limits(30, 63)
+    codes = group.run(200, 0xF, 2, freezes={STATUS_DELAY + 170: 0})
+    codes += group.run(100, 0xF, 2)
+    results = [cycle for cycle, strobe in enumerate(group.strobes) if strobe == 0xF]
+    window_end = 10 + STATUS_DELAY + 255
+    if results != [10 + STATUS_DELAY + 127, window_end]:
+        raise AssertionError(f"idle: common results at {results}")
+    if set(codes[:window_end - 10]) != {20} or set(codes[window_end - 10:]) != {30}:
+        raise AssertionError(f"idle: codes {codes[window_end - 12:window_end - 8]} at the first result")
+
+    script.end()
+    write_hex(os.path.join(folder, "gain_freeze_config_cases.hex"), script.words, 24)
+    print(f"gain_freeze_config: {len(script.words)} lines, {script.steps} code changes")
+
+
 def nco_rotation(folder):
     """Rotation of one table row by two NCO steps, 64 cycles from reset.
 
@@ -432,6 +674,8 @@ def main():
     hist_patterns(folder)
     hist_saturation(folder)
     agc_decision(folder)
+    gain_freeze_decision(folder)
+    gain_freeze_config(folder)
     nco_rotation(folder)
 
 

@@ -113,6 +113,42 @@ def test_window_left_early_gives_no_result():
     assert strobes == 3
 
 
+def test_window_exponent_written_in_a_window():
+    # grown eight samples into a window, which then runs to 256 samples
+    chain = Chain()
+    config = ChainConfig(window_log2=6)
+    strobes = []
+    for index in range(600):
+        if index == 72:
+            config = ChainConfig(window_log2=8)
+        if chain.step([(3, 4)] * 4, [ZERO, ZERO], 1, index == 0, config).power_strobe:
+            strobes.append(index - STATUS_DELAY)
+    assert strobes == [63, 319, 575]
+
+    # shrunk below the open count, which ends the window at once
+    chain = Chain()
+    config = ChainConfig(window_log2=8)
+    results = []
+    for index in range(250):
+        if index == 100:
+            config = ChainConfig(window_log2=6)
+        outputs = chain.step([(3, 4)] * 4, [ZERO, ZERO], 1, index == 0, config)
+        if outputs.power_strobe:
+            results.append((index - STATUS_DELAY, outputs.power))
+    assert results == [(100, 101 * 100 >> 6), (164, 100), (228, 100)]
+
+
+def test_gain_leaves_power_and_clip():
+    stream = [[((7 * index + lane) % 61 - 30, (5 * index - lane) % 63 - 31) for lane in range(4)]
+              for index in range(300)]
+    unity = run_chain(Chain(), stream, [ZERO, ZERO], ChainConfig(gain=32, window_log2=6))
+    scaled = run_chain(Chain(), stream, [ZERO, ZERO], ChainConfig(gain=80, window_log2=6))
+    status = [[(out.power, out.power_strobe, out.clip) for out in outputs] for outputs in (unity, scaled)]
+    assert status[0] == status[1]
+    assert sum(out.power_strobe for out in unity) == 4 and sum(out.clip for out in unity) > 0
+    assert [out.bb_data for out in unity] != [out.bb_data for out in scaled]
+
+
 def test_clip_only_while_running():
     chain = Chain()
     clip_samples = [(0, 0), (0, -32), (0, 0), (0, 0)]
@@ -165,6 +201,93 @@ def test_decision_clip_and_holdoff():
     assert codes[19] == 30
     stopped = [decision.step(0, 0xF, 0xF, [0x3FFF] * 4) for _ in range(100)]
     assert set(stopped) == {30}
+
+
+def clip_decision(freeze_cycle, freeze=1, clip_cycle=5, holdoff=16, count=30):
+    decision = GainDecision(DecisionConfig(code=32, holdoff=holdoff))
+    codes = []
+    holdoffs = []
+    for cycle in range(count):
+        clip = 0x1 if cycle == clip_cycle else 0
+        codes.append(decision.step(0xF, 0, clip, [0] * 4, freeze if cycle == freeze_cycle else None))
+        holdoffs.append(decision.holdoff)
+    return codes, holdoffs
+
+
+def test_freeze_around_a_step():
+    # FREEZE loads at the end of freeze_cycle, the clip is decided in cycle 5
+    landed, holdoffs = clip_decision(6)
+    assert landed[5:] == [31] * 25 and holdoffs[5] == 16
+    dropped, holdoffs = clip_decision(5)
+    assert dropped == [32] * 30 and holdoffs[5] == 16 and holdoffs[20] == 1
+    blocked, holdoffs = clip_decision(4)
+    assert blocked == [32] * 30 and set(holdoffs) == {0}
+
+
+def test_frozen_decision_discards_clips_and_results():
+    decision = GainDecision(DecisionConfig(code=32, low=100, high=4000, holdoff=16))
+    decision.step(0xF, 0, 0, [0] * 4, freeze=1)
+    codes = []
+    for cycle in range(512):
+        last = cycle % 64 == 63
+        power = 5000 if cycle < 256 else 10
+        codes.append(decision.step(0xF, 0xF if last else 0, 0x4 if cycle % 50 == 7 else 0, [power] * 4))
+    assert set(codes) == {32} and decision.holdoff == 0
+    decision.step(0xF, 0, 0, [10] * 4, freeze=0)
+    codes = [decision.step(0xF, 0xF if cycle == 63 else 0, 0, [10] * 4) for cycle in range(64)]
+    assert codes[62] == 32 and codes[63] == 33
+
+
+def test_release_around_a_step():
+    # released at the end of cycle 4: the clip of cycle 5 steps, one of cycle 4 does not
+    for release, expected in ((4, 31), (5, 32)):
+        decision = GainDecision(DecisionConfig(code=32, holdoff=16))
+        decision.step(0xF, 0, 0, [0] * 4, freeze=1)
+        codes = [decision.step(0xF, 0, 0x1 if cycle == 5 else 0, [0] * 4, 0 if cycle == release else None)
+                 for cycle in range(8)]
+        assert codes[5] == expected
+
+
+def test_holdoff_while_frozen():
+    decision = GainDecision(DecisionConfig(code=32, holdoff=40))
+    decision.step(0xF, 0, 0x1, [0] * 4)
+    decision.step(0xF, 0, 0, [0] * 4, freeze=1)
+    for _ in range(10):
+        decision.step(0xF, 0, 0x1, [0] * 4)
+    assert decision.holdoff == 29
+    for _ in range(100):
+        decision.step(0x0, 0, 0x1, [0] * 4)
+    assert decision.holdoff == 29 and decision.code == 31
+
+
+def test_code_write_keeps_freeze():
+    decision = GainDecision(DecisionConfig(code=32, holdoff=16))
+    decision.step(0x0, 0, 0, [0] * 4, freeze=1)
+    decision.write_code(12)
+    assert decision.step(0xF, 0, 0x1, [0] * 4) == 12
+    decision.reset()
+    assert decision.step(0xF, 0, 0x1, [0] * 4) == 31
+
+
+def test_freeze_cases():
+    with tempfile.TemporaryDirectory() as folder:
+        generate_cases.gain_freeze_decision(folder)
+        with open(os.path.join(folder, "gain_freeze_decision_cases.hex")) as handle:
+            lines = handle.read().split()
+    freezes = [line for line in lines if int(line, 16) >> 92 == 0 and int(line, 16) >> 7 & 1]
+    assert len(lines) < 4096 and len(freezes) > 20
+
+
+def test_freeze_config_cases():
+    with tempfile.TemporaryDirectory() as folder:
+        generate_cases.gain_freeze_config(folder)
+        with open(os.path.join(folder, "gain_freeze_config_cases.hex")) as handle:
+            words = [int(line, 16) for line in handle.read().split()]
+    kinds = [word >> 92 for word in words]
+    assert len(words) < 4096 and kinds.count(2) == 1 and kinds.count(3) == 2
+    codes = [word & 0x3F for word in words if word >> 92 == 0]
+    changes = [(before, after) for before, after in zip(codes, codes[1:]) if before != after]
+    assert (39, 30) in changes and changes[-1] == (20, 30)
 
 
 def test_lms_converges():

@@ -97,6 +97,7 @@ module afton_agc
   logic [CODE_WIDTH-1:0]                  limit_low;
   logic [CODE_WIDTH-1:0]                  limit_high;
   logic [15:0]                            holdoff;
+  logic                                   freeze;
   logic                                   code_write;
   logic [CODE_WIDTH-1:0]                  code_write_value;
   logic [CODE_WIDTH-1:0]                  code;
@@ -252,6 +253,7 @@ module afton_agc
     .limit_low        (limit_low),
     .limit_high       (limit_high),
     .holdoff          (holdoff),
+    .freeze           (freeze),
     .code_write       (code_write),
     .code_write_value (code_write_value),
     .code             (code),
@@ -403,6 +405,7 @@ module afton_agc
     .limit_low       (limit_low),
     .limit_high      (limit_high),
     .holdoff         (holdoff),
+    .freeze          (freeze),
     .code_write      (code_write),
     .code_write_value(code_write_value),
     .code            (code)

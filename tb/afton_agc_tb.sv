@@ -12,6 +12,8 @@ module afton_agc_tb;
   localparam int APB_RESET_LATENCY = 4;     // presetn pin to apb_pready low, pclk cycles
   localparam int APB_TIMEOUT = 600;         // pclk cycles
   localparam int LAST_ERROR_PCLK = 6;       // pclk cycles after rst_smp_n rises in which an access may still fail
+  localparam int STEP_EDGES = 5;            // capture edge to the edge that registers its step
+  localparam int PIN_EDGES = 2;             // edge that registers a step or accepts AGC_CODE, to the code at the pins
   localparam real PCLK_PERIOD = 20.0;
   localparam real SCAN_PERIOD = 40.0;
 
@@ -196,6 +198,11 @@ module afton_agc_tb;
   realtime apb_start_time;
   realtime apb_finish_time;
 
+  // Gain freeze
+  int access_edges = 0;                     // pclk setup edge to the clk_smp edge that accepts, once measured
+  int timed_writes = 0;
+  longint result_samples [$];               // samples that carried a common window result
+
   // Background APB traffic
   bit traffic_on = 1'b0;
   bit traffic_running = 1'b0;
@@ -233,6 +240,7 @@ module afton_agc_tb;
     if (name == "reset_both") return 2.71828;
     if (name == "apb") return 17.3205;
     if (name == "agc") return 7.0711;
+    if (name == "freeze") return 6.18034;
     return 3.14159;
   endfunction
 
@@ -402,6 +410,7 @@ module afton_agc_tb;
   function automatic void process_chain_sample(longint n);
     bit run [CHAINS];
     bit restart;
+    bit common;
     bit any_scoreboard;
     logic [ADC_WIDTH-1:0] x;
     logic [BASEBAND_WIDTH-1:0] expected;
@@ -468,6 +477,16 @@ module afton_agc_tb;
       run_previous[k] = run[k];
     end
     ring_window[slot] = longest;
+
+    // Common window result
+    common = longest > 0;
+    for (int k = 0; k < CHAINS; k++) begin
+      if (ring_strobe[slot][k] != ring_run[slot][k]) common = 1'b0;
+    end
+    if (common) begin
+      result_samples.push_back(n);
+      if (result_samples.size() > 32) void'(result_samples.pop_front());
+    end
 
     // Case words against the model's file
     for (int k = 0; k < CHAINS; k++) begin
@@ -723,6 +742,7 @@ module afton_agc_tb;
     end
     if (apb_request_write && !apb_reply_error) write_took_effect(apb_request_address, apb_request_data);
     if (apb_request_write && apb_reply_error && {apb_request_address[12:2], 2'b00} == REG_AGC_CODE) decision.pending_code = -1;
+    if (apb_request_write && apb_reply_error && {apb_request_address[12:2], 2'b00} == REG_AGC_HOLDOFF) decision.freeze_pending = -1;
     if (apb_request_compare && !apb_reply_error && apb_reply_data !== apb_request_expected) begin
       fail($sformatf("%s returned %h, expected %h", what, apb_reply_data, apb_request_expected));
     end
@@ -774,7 +794,10 @@ module afton_agc_tb;
       decision.low_threshold = int'(data[13:0]);
       decision.high_threshold = int'(data[29:16]);
     end
-    if (word == REG_AGC_HOLDOFF) decision.set_holdoff(int'(data[15:0]));
+    if (word == REG_AGC_HOLDOFF) begin
+      decision.set_holdoff(int'(data[15:0]));
+      decision.freeze_written(data[31]);
+    end
     if (word == REG_TABLE_COMMAND) begin
       harmonic = int'(shadow[REG_TABLE_ROW][9:8]);
       row = int'(shadow[REG_TABLE_ROW][7:0]);
@@ -875,6 +898,7 @@ module afton_agc_tb;
 
       // The code can reach the pins before the write completes at the APB
       if (write && {address[12:2], 2'b00} == REG_AGC_CODE) decision.pending_code = int'(data[5:0]);
+      if (write && {address[12:2], 2'b00} == REG_AGC_HOLDOFF) decision.freeze_posted(data[31]);
       apb_pending = 1'b1;
       wait (!apb_pending);
     endtask
@@ -1667,7 +1691,7 @@ module afton_agc_tb;
       configure_agc(100, 600, 0, 63, 16);
       set_stimulus(4'hF, STIM_SPUR);
       scoreboard_restart(4'hF, 0, 0);
-      decision_cross_check();
+      decision_cross_check("agc_decision_cases.hex");
       start_chains(4'hF);
       wait_cycles(100);
 
@@ -1860,8 +1884,8 @@ module afton_agc_tb;
       note("window sweep: exponents 0 to 15 on every chain, CHAIN_POWER read after each round");
     endtask
 
-    // The bench's rules against the decision table of the model
-    task decision_cross_check();
+    // The bench's rules against a decision table of the model
+    task decision_cross_check(string name);
       logic [99:0] words [$];
       gain_decision_checker rules;
       bit run [CHAINS];
@@ -1877,8 +1901,8 @@ module afton_agc_tb;
       longint n;
       longint window_start;
       logic [3:0] previous;
-      if (read_case("agc_decision_cases.hex", words, 4096) <= 0) begin
-        fail("tests/cases/agc_decision_cases.hex missing");
+      if (read_case(name, words, 4096) <= 0) begin
+        fail({"tests/cases/", name, " missing"});
         return;
       end
       rules = new();
@@ -1916,22 +1940,654 @@ module afton_agc_tb;
             end
             if (rising) window_start = n;
             counter = int'(words[line][23:8]);
+            if (words[line][7]) rules.freeze_at(n, words[line][6]);
             if (!rules.check(n, run, clip, strobe, power, int'(n - window_start + 1), code, int'(words[line][5:0]))) begin
-              fail($sformatf("agc_decision_cases.hex line %0d: the bench's rules disagree: %s", line + 1, rules.reason));
+              fail($sformatf("%s line %0d: the bench's rules disagree: %s", name, line + 1, rules.reason));
               mismatches++;
             end else if (rules.uncertain == 0 && rules.counter != counter) begin
-              fail($sformatf("agc_decision_cases.hex line %0d: hold-off counter %0d, the bench's rules give %0d", line + 1, counter, rules.counter));
+              fail($sformatf("%s line %0d: hold-off counter %0d, the bench's rules give %0d", name, line + 1, counter, rules.counter));
               mismatches++;
             end
             code = int'(words[line][5:0]);
             if (any_run && all_strobe) window_start = n + 1;
             n++;
           end
+          4'd2: code = int'(words[line][5:0]);
+          4'd3: begin
+            rules.code_low = int'(words[line][5:0]);
+            rules.code_high = int'(words[line][13:8]);
+          end
           default: break;
         endcase
         if (mismatches > 3) break;
       end
-      note($sformatf("agc_decision_cases.hex: %0d cycles checked against the bench's rules", n));
+      note($sformatf("%s: %0d cycles checked against the bench's rules", name, n));
+    endtask
+
+    // GAIN FREEZE
+    // The crossing takes a fixed number of clk_smp edges in simulation. The run
+    // measures it with AGC_CODE writes while idle, whose code reaches the pins
+    // at edge 2, and then places edge 0 of each timed write from the pclk edge
+    // that samples its setup phase. The wait before the write lets the APB
+    // side return to idle, so that the request rises at that edge.
+    task timed_write(logic [12:0] address, logic [31:0] data, output longint accept_edge);
+      longint setup_cycle;
+      bit scheduled;
+      scheduled = address == REG_AGC_HOLDOFF && access_edges > 0;
+      wait_pclk(8);
+      if (scheduled) decision.freeze_timed = 1'b1;
+      fork
+        begin
+          forever begin
+            @(posedge pclk);
+            if (apb_psel && !apb_penable) break;
+          end
+          setup_cycle = cycle;
+          if (scheduled) decision.freeze_at(setup_cycle + access_edges + 1 - STEP_EDGES, data[31]);
+        end
+        apb_write(address, data);
+      join
+      accept_edge = setup_cycle + access_edges;
+      timed_writes++;
+    endtask
+
+    task calibrate_access();
+      longint setup_cycle;
+      longint change;
+      int measured;
+      int first;
+      int code;
+      access_edges = 0;
+      first = -1;
+      for (int i = 0; i < 6; i++) begin
+        code = 20 + 3 * i;
+        wait_cycles(i);
+        timed_write(REG_AGC_CODE, 32'(code), setup_cycle);
+        change = -1;
+        for (longint c = setup_cycle + 1; c < cycle; c++) begin
+          if (int'(code_history[c % HISTORY]) == code) begin
+            change = c;
+            break;
+          end
+        end
+        if (change < 0) begin
+          fail($sformatf("AGC_CODE = %0d written while idle did not reach the pins", code));
+          return;
+        end
+        measured = int'(change - PIN_EDGES - setup_cycle);
+        if (first < 0) first = measured;
+        if (measured != first) fail($sformatf("AGC_CODE accepted %0d edges after the setup edge, %0d before", measured, first));
+      end
+      access_edges = first;
+      note($sformatf("accesses are accepted %0d clk_smp edges after the pclk edge of their setup phase", access_edges));
+    endtask
+
+    // Clips on chain 1 captured from edge capture on, one per edge
+    task clips_at(longint capture, int count, string what);
+      if (cycle > capture - 3) begin
+        fail($sformatf("%s: clip at edge %0d placed too late", what, capture));
+        return;
+      end
+      while (cycle < capture - 1) begin
+        @(posedge clk_smp);
+        #1;
+      end
+      marker_pending[1] = 1'b1;
+      marker_edge[1] = -1;
+      for (int i = 0; i < count; i++) begin
+        stimulus_queue[1].push_back({lane_word(3, 2), lane_word(-32, 4), lane_word(2, 2), lane_word(1, -1)});
+      end
+      while (marker_pending[1]) @(posedge clk_smp);
+      if (marker_edge[1] != capture) fail($sformatf("%s: clip captured at edge %0d, not %0d", what, marker_edge[1], capture));
+    endtask
+
+    // Code at the pins from edge first to edge last, changing to new_code at edge change (-1 for none)
+    task check_pins(longint first, longint last, int old_code, longint change, int new_code, string what);
+      int expected;
+      while (cycle <= last + 1) @(posedge clk_smp);
+      for (longint e = first; e <= last; e++) begin
+        expected = change >= 0 && e >= change ? new_code : old_code;
+        if (int'(code_history[e % HISTORY]) != expected) begin
+          fail($sformatf("%s: agc0_gain %0d after edge %0d, expected %0d", what, code_history[e % HISTORY], e, expected));
+          return;
+        end
+      end
+    endtask
+
+    // A clip on chain 1 captured distance cycles after the wait of a timed AGC_HOLDOFF write starts
+    task clip_against_write(logic [31:0] word, int distance, output longint step_edge, output longint accept_edge);
+      longint clip_edge;
+      fork
+        timed_write(REG_AGC_HOLDOFF, word, accept_edge);
+        begin
+          wait_cycles(distance);
+          inject_clip(1, clip_edge);
+        end
+      join
+      step_edge = clip_edge + STEP_EDGES;
+    endtask
+
+    // Wait for the next code change, which must come from the first common
+    // result decided after edge free whose window began after edge clean. A
+    // target of -1 expects the code to move by direction, else to target.
+    task expect_result_step(longint free, longint clean, int direction, int limit, string what, int target = -1);
+      int code;
+      longint change;
+      longint previous;
+      longint expected;
+      code = int'(agc_gain[0]);
+      change = -1;
+      for (int i = 0; i < limit; i++) begin
+        @(posedge clk_smp);
+        if (int'(agc_gain[0]) != code) begin
+          change = cycle;
+          break;
+        end
+      end
+      if (change < 0) begin
+        fail($sformatf("%s: no step within %0d cycles", what, limit));
+        return;
+      end
+      if (int'(agc_gain[0]) != (target < 0 ? code + direction : target)) fail($sformatf("%s: code %0d -> %0d", what, code, agc_gain[0]));
+      expected = -1;
+      previous = -1000000;
+      foreach (result_samples[i]) begin
+        if (result_samples[i] + STEP_EDGES > free && previous + STEP_EDGES >= clean) begin
+          expected = result_samples[i];
+          break;
+        end
+        previous = result_samples[i];
+      end
+      if (expected < 0 || change != expected + STEP_EDGES + PIN_EDGES) begin
+        fail($sformatf("%s: code changed at edge %0d, the first result that may step gives edge %0d", what, change,
+                       expected + STEP_EDGES + PIN_EDGES));
+      end
+    endtask
+
+    task restart_code();
+      stop_chains(4'hF);
+      apb_write(REG_AGC_CODE, 32'd63);
+      start_chains(4'hF);
+      wait_cycles(20);
+    endtask
+
+    // FREEZE written in each cycle around a decided step. The step registered
+    // at edge 0 lands, one at edge 1 is dropped with its hold-off, and none
+    // is decided after that.
+    task freeze_edges();
+      localparam int HOLDOFF = 120;
+      bit seen [6];
+      bit done;
+      longint step_edge;
+      longint accept_edge;
+      longint release_edge;
+      longint probe;
+      int offset;
+      int code;
+      string what;
+      for (int i = 0; i < 6; i++) seen[i] = 1'b0;
+      apb_write(REG_AGC_HOLDOFF, HOLDOFF);
+      done = 1'b0;
+      for (int round = 0; round < 4 && !done; round++) begin
+        restart_code();
+        for (int distance = 19; distance <= 28; distance++) begin
+          code = int'(agc_gain[0]);
+          clip_against_write(AGC_FREEZE | HOLDOFF, distance, step_edge, accept_edge);
+          offset = int'(step_edge - accept_edge);
+          what = $sformatf("FREEZE accepted %0d edges before the clip's step", offset);
+          if (offset >= -2 && offset <= 3) seen[offset + 2] = 1'b1;
+          check_pins(step_edge - 4, step_edge + 12, code, offset <= 0 ? step_edge + PIN_EDGES : -1, code - 1, what);
+          read_check(REG_AGC_HOLDOFF, AGC_FREEZE | HOLDOFF);
+
+          // Release, then clips at the last blocked and the first free cycle of the hold-off
+          if (offset <= 0) code--;
+          timed_write(REG_AGC_HOLDOFF, HOLDOFF, release_edge);
+          if (offset <= 1) begin
+            clips_at(step_edge + HOLDOFF - STEP_EDGES, 2, what);
+            check_pins(step_edge + HOLDOFF - 2, step_edge + HOLDOFF + 10, code, step_edge + HOLDOFF + 1 + PIN_EDGES,
+                       code - 1, {what, ", end of its hold-off"});
+          end else begin
+            probe = cycle + 4;
+            clips_at(probe, 1, what);
+            check_pins(probe - 2, probe + 10, code, probe + STEP_EDGES + PIN_EDGES, code - 1, {what, ", clip after the release"});
+          end
+          wait_cycles(HOLDOFF + 10);
+        end
+        done = 1'b1;
+        for (int i = 0; i < 6; i++) done &= seen[i];
+      end
+      for (int i = 0; i < 6; i++) begin
+        if (!seen[i]) fail($sformatf("no FREEZE write accepted %0d edges before a step", i - 2));
+      end
+      note("FREEZE against a clip: accepted from 2 edges after to 3 edges before the step");
+    endtask
+
+    // FREEZE released in each cycle around a clip. The first step can be
+    // registered at edge 2, and a clip that the freeze discarded loads no hold-off.
+    task release_edges();
+      localparam int HOLDOFF = 120;
+      bit seen [6];
+      bit done;
+      longint step_edge;
+      longint accept_edge;
+      longint probe;
+      int offset;
+      int code;
+      string what;
+      for (int i = 0; i < 6; i++) seen[i] = 1'b0;
+      done = 1'b0;
+      for (int round = 0; round < 4 && !done; round++) begin
+        restart_code();
+        for (int distance = 19; distance <= 28; distance++) begin
+          timed_write(REG_AGC_HOLDOFF, AGC_FREEZE | HOLDOFF, accept_edge);
+          code = int'(agc_gain[0]);
+          clip_against_write(HOLDOFF, distance, step_edge, accept_edge);
+          offset = int'(step_edge - accept_edge);
+          what = $sformatf("release accepted %0d edges before the clip's step", offset);
+          if (offset >= -2 && offset <= 3) seen[offset + 2] = 1'b1;
+          check_pins(step_edge - 4, step_edge + 12, code, offset >= 2 ? step_edge + PIN_EDGES : -1, code - 1, what);
+          if (offset < 2) begin
+            probe = cycle + 4;
+            clips_at(probe, 1, what);
+            check_pins(probe - 2, probe + 10, code, probe + STEP_EDGES + PIN_EDGES, code - 1, {what, ", next clip"});
+          end
+          wait_cycles(HOLDOFF + 10);
+        end
+        done = 1'b1;
+        for (int i = 0; i < 6; i++) done &= seen[i];
+      end
+      for (int i = 0; i < 6; i++) begin
+        if (!seen[i]) fail($sformatf("no release accepted %0d edges before a step", i - 2));
+      end
+      note("release against a clip: accepted from 2 edges after to 3 edges before the step");
+    endtask
+
+    // Window results above and below the thresholds and clips while frozen,
+    // then releases in mid-window
+    task freeze_windows();
+      longint accept_edge;
+      longint clip_edge;
+      longint results;
+      longint probe;
+      logic [31:0] data;
+      int code;
+      bit low;
+      apb_write(REG_AGC_HOLDOFF, 32'd16);
+      set_wanted(4'hF, 20.0, 1.0);
+      wait_cycles(300);
+      if (agc_gain[0] > 6'd60) fail($sformatf("code %0d after windows above the high threshold", agc_gain[0]));
+      timed_write(REG_AGC_HOLDOFF, AGC_FREEZE | 16, accept_edge);
+      results = window_results[0];
+      fork
+        hold_code(8 * 64, "frozen, windows above the high threshold and clips");
+        begin
+          wait_cycles(100);
+          inject_clip(0, clip_edge);
+          wait_cycles(150);
+          inject_clip(3, clip_edge);
+          wait_cycles(100);
+          apb_read(chain_power_address(2), data);
+          if (data <= 600) fail($sformatf("CHAIN_POWER2 %0d while frozen, windows above 600", data));
+        end
+      join
+      if (window_results[0] - results < 7) fail($sformatf("%0d window results while frozen", window_results[0] - results));
+
+      // A result below the low threshold while frozen loads no hold-off
+      timed_write(REG_AGC_HOLDOFF, AGC_FREEZE | 200, accept_edge);
+      set_wanted(4'hF, 0.0, 2.0);
+      low = 1'b0;
+      for (int i = 0; i < 6 * 64 && !low; i++) begin
+        @(posedge clk_smp);
+        low = 1'b1;
+        for (int k = 0; k < CHAINS; k++) begin
+          if (last_power[k] >= 100) low = 1'b0;
+        end
+      end
+      if (!low) fail("no window result below the low threshold");
+      code = int'(agc_gain[0]);
+      timed_write(REG_AGC_HOLDOFF, 32'd200, accept_edge);
+      probe = cycle + 4;
+      clips_at(probe, 1, "clip after a frozen result below the low threshold");
+      check_pins(probe - 2, probe + 10, code, probe + STEP_EDGES + PIN_EDGES, code - 1,
+                 "clip after a frozen result below the low threshold");
+      wait_cycles(220);
+
+      // The window in progress at a release started while frozen and steps at its end
+      timed_write(REG_AGC_HOLDOFF, AGC_FREEZE | 16, accept_edge);
+      fork
+        hold_code(8 * 64, "frozen, windows below the low threshold and a clip");
+        begin
+          wait_cycles(200);
+          inject_clip(2, clip_edge);
+          wait_cycles(100);
+          apb_read(chain_power_address(2), data);
+          if (data >= 100) fail($sformatf("CHAIN_POWER2 %0d while frozen, windows below 100", data));
+        end
+      join
+      read_check(REG_AGC_HOLDOFF, AGC_FREEZE | 16);
+      wait_cycles(20);
+      timed_write(REG_AGC_HOLDOFF, 32'd16, accept_edge);
+      expect_result_step(accept_edge + 1, 0, 1, 200, "first window result after the release");
+      wait_cycles(200);
+    endtask
+
+    // A hold-off running while frozen spoils the windows that it overlaps,
+    // after a step that landed and after a dropped one
+    task freeze_spoiled(bit drop);
+      localparam int HOLDOFF = 100;
+      longint clip_edge;
+      longint step_edge;
+      longint accept_edge;
+      longint release_edge;
+      int distance;
+      int offset;
+      string what;
+      what = drop ? "hold-off of a dropped step" : "hold-off of a step before the freeze";
+      apb_write(REG_AGC_THRESHOLDS, 32'h3FFF_0064);
+      apb_write(REG_AGC_HOLDOFF, HOLDOFF);
+      set_wanted(4'hF, 20.0, 1.0);
+      wait_cycles(2 * HOLDOFF);
+      if (!drop) begin
+        inject_clip(1, clip_edge);
+        step_edge = clip_edge + STEP_EDGES;
+        wait_cycles(10);
+        timed_write(REG_AGC_HOLDOFF, AGC_FREEZE | HOLDOFF, accept_edge);
+      end else begin
+        distance = 23;
+        for (int attempt = 0; attempt < 8; attempt++) begin
+          clip_against_write(AGC_FREEZE | HOLDOFF, distance, step_edge, accept_edge);
+          offset = int'(step_edge - accept_edge);
+          if (offset == 1) break;
+          distance -= offset - 1;
+          apb_write(REG_AGC_HOLDOFF, HOLDOFF);
+          wait_cycles(2 * HOLDOFF);
+        end
+        if (offset != 1) begin
+          fail("no dropped step in 8 attempts");
+          return;
+        end
+      end
+      note($sformatf("%s: step at edge %0d, hold-off to edge %0d", what, step_edge, step_edge + HOLDOFF));
+
+      // Results above the high threshold from here on
+      apb_write(REG_AGC_THRESHOLDS, 32'h0258_0064);
+      timed_write(REG_AGC_HOLDOFF, HOLDOFF, release_edge);
+      if (release_edge + 2 > step_edge + HOLDOFF) fail({what, ": released after the hold-off"});
+      expect_result_step(release_edge + 1, step_edge + HOLDOFF, -1, 4 * 64, {what, ", first window after it"});
+      wait_cycles(2 * HOLDOFF);
+    endtask
+
+    // The hold-off counts down while frozen and holds while no chain runs
+    task freeze_holdoff();
+      longint clip_edge;
+      longint step_edge;
+      longint accept_edge;
+      int code;
+      int waited;
+      apb_write(REG_AGC_THRESHOLDS, 32'h0258_0064);
+      set_wanted(4'hF, 5.0, 1.0);
+      apb_write(REG_AGC_HOLDOFF, 32'd300);
+      wait_cycles(100);
+      inject_clip(1, clip_edge);
+      step_edge = clip_edge + STEP_EDGES;
+      wait_cycles(5);
+      timed_write(REG_AGC_HOLDOFF, AGC_FREEZE | 300, accept_edge);
+      wait_cycles(100);
+      timed_write(REG_AGC_HOLDOFF, 32'd300, accept_edge);
+      code = int'(agc_gain[0]);
+      clips_at(step_edge + 300 - STEP_EDGES, 2, "hold-off counted while frozen");
+      check_pins(step_edge + 296, step_edge + 310, code, step_edge + 303, code - 1, "hold-off counted while frozen");
+
+      // Frozen and stopped for longer than the hold-off
+      wait_cycles(320);
+      apb_write(REG_AGC_HOLDOFF, 32'd600);
+      inject_clip(1, clip_edge);
+      wait_cycles(5);
+      timed_write(REG_AGC_HOLDOFF, AGC_FREEZE | 600, accept_edge);
+      stop_chains(4'hF);
+      wait_cycles(1000);
+      start_chains(4'hF);
+      timed_write(REG_AGC_HOLDOFF, 32'd600, accept_edge);
+      code = int'(agc_gain[0]);
+      waited = 0;
+      while (int'(agc_gain[0]) == code && waited < 800) begin
+        inject_clip(1, clip_edge);
+        wait_cycles(9);
+        waited += 10;
+      end
+      if (int'(agc_gain[0]) == code) fail("no step after the hold-off held while stopped");
+      else if (waited < 300) fail($sformatf("clip stepped %0d cycles after the restart, inside the hold-off of 600", waited));
+      else note($sformatf("hold-off held while stopped: first step %0d cycles after the restart", waited));
+    endtask
+
+    // Set while idle, and held across a start and a stop
+    task freeze_idle();
+      longint accept_edge;
+      longint clip_edge;
+      stop_chains(4'hF);
+      timed_write(REG_AGC_HOLDOFF, AGC_FREEZE | 16, accept_edge);
+      read_check(REG_AGC_HOLDOFF, AGC_FREEZE | 16);
+      set_wanted(4'hF, 20.0, 1.0);
+      start_chains(4'hF);
+      read_check(REG_AGC_HOLDOFF, AGC_FREEZE | 16, " (after a start)");
+      fork
+        hold_code(4 * 64, "frozen across a start");
+        begin
+          wait_cycles(70);
+          inject_clip(3, clip_edge);
+        end
+      join
+      stop_chains(4'b0110);
+      hold_code(3 * 64, "frozen across a stop of chains 1 and 2");
+      stop_chains(4'hF);
+      read_check(REG_AGC_HOLDOFF, AGC_FREEZE | 16, " (after a stop)");
+      start_chains(4'b0011);
+      hold_code(3 * 64, "frozen across a second start");
+      start_chains(4'hF);
+      read_check(REG_RUN, 32'hF);
+      read_check(REG_AGC_HOLDOFF, AGC_FREEZE | 16, " (after a second start)");
+    endtask
+
+    // AGC_CODE refused while frozen and running, accepted while frozen and idle
+    task freeze_code_write();
+      longint accept_edge;
+      longint clip_edge;
+      int code;
+      code = int'(agc_gain[0]);
+      apb_write(REG_AGC_CODE, 32'd20, EXPECT_ERROR);
+      hold_code(8, "AGC_CODE refused while frozen");
+      read_check(REG_AGC_CODE, 32'(code));
+      read_check(REG_AGC_HOLDOFF, AGC_FREEZE | 16, " (after a refused AGC_CODE write)");
+      stop_chains(4'hF);
+      apb_write(REG_AGC_CODE, 32'd45);
+      wait_cycles(4);
+      if (agc_gain[0] !== 6'd45) fail($sformatf("agc0_gain %0d after AGC_CODE = 45 while frozen and idle", agc_gain[0]));
+      read_check(REG_AGC_CODE, 32'd45);
+      read_check(REG_AGC_HOLDOFF, AGC_FREEZE | 16, " (after an AGC_CODE write)");
+      start_chains(4'hF);
+      fork
+        hold_code(3 * 64, "frozen after an AGC_CODE write");
+        begin
+          wait_cycles(30);
+          inject_clip(0, clip_edge);
+        end
+      join
+      timed_write(REG_AGC_HOLDOFF, 32'd16, accept_edge);
+      expect_result_step(accept_edge + 1, 0, -1, 200, "first window result after the release");
+    endtask
+
+    // rst_smp_n clears FREEZE, alone and in mid-traffic, and presetn leaves it
+    task freeze_resets();
+      logic [31:0] data;
+      longint accept_edge;
+      longint clip_edge;
+      bit error;
+      bit aborted;
+      int code;
+
+      // rst_smp_n alone, then AGC_HOLDOFF as the first access
+      timed_write(REG_AGC_HOLDOFF, AGC_FREEZE | 16, accept_edge);
+      pulse_smp_reset(32);
+      apb_transfer(1'b0, REG_AGC_HOLDOFF, 32'h0, data, error, aborted);
+      if (aborted) fail("first access after rst_smp_n aborted");
+      else if (error) note("first access after rst_smp_n refused, which is allowed within 5 pclk cycles");
+      else if (data !== AGC_HOLDOFF_RESET) fail($sformatf("AGC_HOLDOFF %h as the first access after rst_smp_n", data));
+      wait_pclk(LAST_ERROR_PCLK);
+      read_check(REG_AGC_HOLDOFF, AGC_HOLDOFF_RESET, " (after rst_smp_n)");
+      for (int k = 0; k < CHAINS; k++) begin
+        configure_chain(k, 32, 4, 6);
+      end
+      start_chains(4'hF);
+      code = int'(agc_gain[0]);
+      inject_clip(1, clip_edge);
+      check_pins(clip_edge + 4, clip_edge + 12, code, clip_edge + STEP_EDGES + PIN_EDGES, code - 1, "clip after rst_smp_n cleared FREEZE");
+
+      // presetn alone while frozen and running, then AGC_HOLDOFF as the first access
+      wait_cycles(1100);
+      timed_write(REG_AGC_HOLDOFF, AGC_FREEZE | 16, accept_edge);
+      code = int'(agc_gain[0]);
+      @(posedge pclk);
+      #4.3;
+      fork
+        assert_resets(1'b0, 1'b1, 0.0, 8.0 * PCLK_PERIOD);
+        inject_clip(2, clip_edge);
+      join
+      read_check(REG_AGC_HOLDOFF, AGC_FREEZE | 16, " (first access after presetn)");
+      fork
+        hold_code(2 * 64, "frozen after presetn");
+        inject_clip(0, clip_edge);
+      join
+      if (int'(agc_gain[0]) != code) fail($sformatf("code %0d -> %0d across presetn while frozen", code, agc_gain[0]));
+
+      // rst_smp_n in mid-traffic while frozen and running
+      traffic_start();
+      wait_cycles(90);
+      #(0.37 * period_ns);
+      assert_resets(1'b1, 1'b0, 40.0 * period_ns, 0.0);
+      wait_pclk(30);
+      traffic_stop();
+      read_check(REG_AGC_HOLDOFF, AGC_HOLDOFF_RESET, " (after rst_smp_n in mid-traffic)");
+      for (int k = 0; k < CHAINS; k++) begin
+        configure_chain(k, 32, 4, 6);
+      end
+      start_chains(4'hF);
+      code = int'(agc_gain[0]);
+      inject_clip(1, clip_edge);
+      check_pins(clip_edge + 4, clip_edge + 12, code, clip_edge + STEP_EDGES + PIN_EDGES, code - 1,
+                 "clip after rst_smp_n in mid-traffic cleared FREEZE");
+      stop_chains(4'hF);
+    endtask
+
+    // Sample of the next common window result in the bench's window model
+    task wait_common_result(output longint sample, input int limit = 600);
+      longint previous;
+      previous = result_samples.size() > 0 ? result_samples[$] : -1;
+      sample = -1;
+      for (int i = 0; i < limit && sample < 0; i++) begin
+        @(posedge clk_smp);
+        if (result_samples.size() > 0 && result_samples[$] != previous) sample = result_samples[$];
+      end
+      if (sample < 0) fail($sformatf("no common window result within %0d cycles", limit));
+    endtask
+
+    // Gain, window exponent and limits written while frozen. The first result
+    // after the release is judged like any other and steps to the clamped code.
+    task freeze_config();
+      localparam int HOLDOFF = 16;
+      longint accept_edge;
+      longint release_edge;
+      longint opened;
+      longint closed;
+      longint results;
+      int code;
+      string what;
+
+      // Running, with chain 0's exponent written early in a window
+      apb_write(REG_AGC_THRESHOLDS, 32'h0258_0064);
+      apb_write(REG_AGC_HOLDOFF, HOLDOFF);
+      apb_write(REG_AGC_CODE, 32'd40);
+      set_wanted(4'hF, 20.0, 1.0);
+      scoreboard_restart(4'hF, 0, 0);
+      start_chains(4'hF);
+
+      // The clip of the reset test left a hold-off of 1,024, which held while the chains were stopped
+      for (int i = 0; i < 1200 && int'(agc_gain[0]) == 40; i++) @(posedge clk_smp);
+      if (int'(agc_gain[0]) == 40) fail("no step within 1,200 cycles of the start");
+      wait_cycles(100);
+      timed_write(REG_AGC_HOLDOFF, AGC_FREEZE | HOLDOFF, accept_edge);
+      change_gain_running(2, 80);
+      wait_common_result(opened);
+      results = window_results[0];
+      configure_chain(0, 32, 4, 8);
+      if (window_results[0] != results) fail("chain 0's window exponent written after its window ended");
+      apb_write(REG_AGC_LIMITS, 32'h0000_1E00);
+      closed = opened + 256;
+      code = int'(agc_gain[0]);
+      if (code <= 31) fail($sformatf("code %0d when frozen, the clamp to 30 needs 32 or more", code));
+      timed_write(REG_AGC_HOLDOFF, HOLDOFF, release_edge);
+      if (release_edge + 2 > closed) fail("released after the window of 256 ended");
+      what = "first result after the release, gain, exponent and highest code written while frozen and running";
+      expect_result_step(release_edge + 1, 0, -1, 400, what, 30);
+      check_pins(closed - 4, closed + 12, code, closed + STEP_EDGES + PIN_EDGES, 30, what);
+      read_check(chain_power_address(2), 32'(last_power[2]), " (CHAIN_POWER2 after its gain changed)");
+      read_check(chain_power_address(0), 32'(last_power[0]), " (CHAIN_POWER0 over 256 samples)");
+      note($sformatf("written while running: window of 256 from edge %0d, code %0d -> 30 at edge %0d", opened + 1, code,
+                     closed + STEP_EDGES + PIN_EDGES));
+      scoreboard_report("gain written while frozen and running");
+
+      // Idle, then a start while frozen, with low power
+      stop_chains(4'hF);
+      timed_write(REG_AGC_HOLDOFF, AGC_FREEZE | HOLDOFF, accept_edge);
+      configure_chain(0, 32, 4, 6);
+      configure_chain(1, 32, 4, 7);
+      configure_chain(2, 32, 4, 6);
+      configure_chain(3, 64, 4, 6);
+      apb_write(REG_AGC_CODE, 32'd20);
+      apb_write(REG_AGC_LIMITS, 32'h0000_3F1E);
+      set_wanted(4'hF, 0.0, 2.0);
+      scoreboard_restart(4'hF, 0, 0);
+      start_chains(4'hF);
+      wait_common_result(opened);
+      wait_cycles(30);
+      timed_write(REG_AGC_HOLDOFF, HOLDOFF, release_edge);
+      closed = opened + 128;
+      if (release_edge + 2 > closed) fail("released after the window of 128 ended");
+      what = "first result after the release, gain, exponent, code and lowest code written while frozen and idle";
+      expect_result_step(release_edge + 1, 0, 1, 300, what, 30);
+      check_pins(closed - 4, closed + 12, 20, closed + STEP_EDGES + PIN_EDGES, 30, what);
+      read_check(chain_power_address(3), 32'(last_power[3]), " (CHAIN_POWER3 after its gain changed)");
+      read_check(chain_power_address(1), 32'(last_power[1]), " (CHAIN_POWER1 over 128 samples)");
+      note($sformatf("written while idle: window of 128 from edge %0d, code 20 -> 30 at edge %0d", opened + 1,
+                     closed + STEP_EDGES + PIN_EDGES));
+      stop_chains(4'hF);
+      scoreboard_report("gain written while frozen and idle");
+    endtask
+
+    task test_freeze();
+      for (int h = 0; h < HARMONICS; h++) begin
+        write_table_row(h, 0, '0);
+      end
+      for (int k = 0; k < CHAINS; k++) begin
+        configure_chain(k, 32, 4, 6);
+        set_spur(k, 0.0, 0.0, 0.0, 0.0, 1.0, 5.0);
+      end
+      apb_write(REG_AGC_THRESHOLDS, 32'h0258_0064);
+      set_stimulus(4'hF, STIM_SPUR);
+      decision_cross_check("gain_freeze_decision_cases.hex");
+      decision_cross_check("gain_freeze_config_cases.hex");
+      calibrate_access();
+      if (access_edges <= 0) return;
+      freeze_edges();
+      release_edges();
+      freeze_windows();
+      freeze_spoiled(1'b0);
+      freeze_spoiled(1'b1);
+      freeze_holdoff();
+      freeze_idle();
+      freeze_code_write();
+      freeze_resets();
+      freeze_config();
+      note($sformatf("%0d timed writes", timed_writes));
     endtask
 
     // GATING
@@ -1963,6 +2619,15 @@ module afton_agc_tb;
           check_histogram_bin(k, bin);
         end
       end
+
+      // Each chain alone keeps the reference gate open
+      for (int k = 0; k < CHAINS; k++) begin
+        start_chains(4'(1 << k));
+        read_check(REG_STATUS, 32'h1000 | (32'h111 << k), $sformatf(" (STATUS with chain %0d alone)", k));
+        wait_cycles(100);
+        stop_chains(4'(1 << k));
+      end
+      scoreboard_report("gating, each chain alone");
     endtask
 
     task stop_for_gap(logic [3:0] mask);
@@ -2895,6 +3560,7 @@ module afton_agc_tb;
       "reset_apb": tests.test_reset_apb();
       "reset_both": tests.test_reset_both();
       "nco": tests.test_nco();
+      "freeze": tests.test_freeze();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

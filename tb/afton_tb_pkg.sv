@@ -28,6 +28,7 @@ package afton_tb_pkg;
   localparam logic [31:0] AGC_LIMITS_RESET = 32'h0000_3F00;
   localparam logic [31:0] AGC_THRESHOLDS_RESET = 32'h3FFF_0000;
   localparam logic [31:0] AGC_HOLDOFF_RESET = 32'd1024;
+  localparam logic [31:0] AGC_FREEZE = 32'h8000_0000;      // AGC_HOLDOFF bit 31
 
   function automatic logic [12:0] nco_step_address(int harmonic);
     return REG_NCO_STEP + 13'(4 * harmonic);
@@ -64,7 +65,7 @@ package afton_tb_pkg;
     if (word == REG_AGC_CODE) return 32'h0000_003F;
     if (word == REG_AGC_LIMITS) return 32'h0000_3F3F;
     if (word == REG_AGC_THRESHOLDS) return 32'h3FFF_3FFF;
-    if (word == REG_AGC_HOLDOFF) return 32'h0000_FFFF;
+    if (word == REG_AGC_HOLDOFF) return 32'h8000_FFFF;
     if (word == REG_TABLE_ROW) return 32'h0000_03FF;
     if (word == REG_TABLE_DATA_LOW) return 32'hFFFF_FFFF;
     if (word == REG_TABLE_DATA_HIGH) return 32'h0000_FFFF;
@@ -386,6 +387,8 @@ package afton_tb_pkg;
   // Judges each observed code change. Within a few cycles of a window edge,
   // and after a step clamped at a limit, either outcome is accepted, because
   // the exact boundary and the hold-off load are not visible at the pins.
+  // The same holds while a FREEZE write is in flight, unless the run knows
+  // the edge at which FREEZE loads (freeze_at).
   class gain_decision_checker;
     int holdoff;
     int low_threshold;
@@ -401,6 +404,12 @@ package afton_tb_pkg;
     int steps_down;
     int steps_up;
     longint last_step;
+    bit frozen;
+    int freeze_pending;                            // value of a FREEZE write in flight, or -1
+    bit freeze_timed;                              // the next FREEZE write is scheduled by freeze_at
+    longint freeze_sample;                         // sample whose decision cycle ends with the load
+    bit freeze_value;
+    int steps_dropped;
     string reason;
 
     function new();
@@ -420,6 +429,28 @@ package afton_tb_pkg;
       last_certain_busy = -1000000;
       pending_code = -1;
       last_step = -1000000;
+      frozen = 1'b0;
+      freeze_pending = -1;
+      freeze_timed = 1'b0;
+      freeze_sample = -1;
+    endfunction
+
+    // FREEZE WRITES
+    function void freeze_posted(bit value);
+      if (freeze_timed || (value == frozen && freeze_sample < 0)) return;
+      freeze_pending = value;
+    endfunction
+
+    function void freeze_written(bit value);
+      if (freeze_sample < 0) frozen = value;
+      freeze_pending = -1;
+    endfunction
+
+    function void freeze_at(longint n, bit value);
+      freeze_sample = n;
+      freeze_value = value;
+      freeze_timed = 1'b0;
+      freeze_pending = -1;
     endfunction
 
     function void set_holdoff(int value);
@@ -435,6 +466,17 @@ package afton_tb_pkg;
     // Returns 1 when the change from code_before to code_after is allowed at sample n
     function bit check(longint n, bit run [CHAINS], bit clip [CHAINS], bit strobe [CHAINS],
                        int power [CHAINS], int window_length, int code_before, int code_after);
+      bit ok;
+      ok = judge(n, run, clip, strobe, power, window_length, code_before, code_after);
+      if (freeze_sample == n) begin
+        frozen = freeze_value;
+        freeze_sample = -1;
+      end
+      return ok;
+    endfunction
+
+    function bit judge(longint n, bit run [CHAINS], bit clip [CHAINS], bit strobe [CHAINS],
+                       int power [CHAINS], int window_length, int code_before, int code_after);
       bit any_run;
       bit any_clip;
       bit all_strobe;
@@ -447,6 +489,8 @@ package afton_tb_pkg;
       int target;
       longint window_start;
       bit ok;
+      bit freeze_unsure;
+      bit dropped;
 
       delta = code_after - code_before;
       any_run = 1'b0;
@@ -487,7 +531,16 @@ package afton_tb_pkg;
         if (last_certain_busy >= window_start + margin) direction = 0;
         else if (last_possible_busy >= window_start - margin) definite = 1'b0;
       end
-      target = clamp(code_before + direction);
+
+      // FREEZE blocks the decision, and a step decided in the cycle that ends
+      // with the load is dropped
+      freeze_unsure = freeze_pending >= 0 && freeze_sample < 0;
+      dropped = !frozen && freeze_sample == n && freeze_value;
+      if (frozen && !freeze_unsure) direction = 0;
+      if (freeze_unsure) definite = 1'b0;
+
+      // The clamp applies only at a step, so a code left outside the limits holds
+      target = dropped || direction == 0 ? code_before : clamp(code_before + direction);
       counter_zero = counter == 0 && uncertain == 0;
 
       ok = 1'b1;
@@ -519,6 +572,16 @@ package afton_tb_pkg;
         last_step = n;
         if (delta < 0) steps_down++;
         else steps_up++;
+      end else if (dropped && counter_zero && definite && direction != 0) begin
+        counter = holdoff;
+        last_certain_busy = n;
+        last_possible_busy = n;
+        steps_dropped++;
+      end else if (freeze_unsure && !frozen && direction != 0 && (counter_zero || uncertain > 0)) begin
+        // Dropped or never decided: the hold-off may have loaded
+        counter = holdoff;
+        uncertain = holdoff + 1;
+        last_possible_busy = n;
       end else if (counter_zero && definite && direction != 0) begin
         // Step clamped at a limit: it may or may not load the hold-off
         counter = holdoff;

@@ -1,5 +1,5 @@
 BENCH_BUILD ?= build/bench
-BENCH_RUNS ?= workload lms agc gating histogram apb reset_smp reset_apb reset_both nco
+BENCH_RUNS ?= workload lms agc gating histogram apb reset_smp reset_apb reset_both nco freeze
 BENCH_PERIOD_NS ?= 7.326
 BENCH_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

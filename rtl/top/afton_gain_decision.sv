@@ -18,6 +18,7 @@ module afton_gain_decision
   input  logic [CODE_WIDTH-1:0]                 limit_low,
   input  logic [CODE_WIDTH-1:0]                 limit_high,
   input  logic [15:0]                           holdoff,
+  input  logic                                  freeze,   // AGC_HOLDOFF.FREEZE
   input  logic                                  code_write,
   input  logic [CODE_WIDTH-1:0]                 code_write_value,
 
@@ -41,6 +42,8 @@ module afton_gain_decision
   logic                    below;
   logic                    step_down_next;
   logic                    step_up_next;
+  (* keep *) logic         step_down_free;    // decision without the freeze
+  (* keep *) logic         step_up_free;
   logic [CHAINS-1:0]       result_valid;
   logic [CHAINS-1:0]       above_chain;
   logic [CHAINS-1:0]       below_chain;
@@ -75,8 +78,14 @@ module afton_gain_decision
   assign below = &below_chain;
 
   // DECISION
-  assign step_down_next = any_running & ~holding & (clip_seen | (result & ~spoiled & above));
-  assign step_up_next = any_running & ~holding & ~clip_seen & result & ~spoiled & ~above & below;
+  // The decision without the freeze keeps nets of its own, so that the layout
+  // ECO reuses the released logic in front of them and masks only their
+  // outputs. While frozen no step is decided, so the hold-off counter is not
+  // loaded and runs down, and a window is spoiled only by a running hold-off.
+  assign step_down_free = any_running & ~holding & (clip_seen | (result & ~spoiled & above));
+  assign step_up_free = any_running & ~holding & ~clip_seen & result & ~spoiled & ~above & below;
+  assign step_down_next = step_down_free & ~freeze;
+  assign step_up_next = step_up_free & ~freeze;
   assign holdoff_load = (holdoff < HOLDOFF_MINIMUM) ? HOLDOFF_MINIMUM : holdoff;
 
   always_ff @(posedge clock) begin
@@ -114,11 +123,15 @@ module afton_gain_decision
   end
 
   // CODE
+  // A step decided in the cycle before the freeze register loads is dropped,
+  // so the code cannot change in any cycle in which freeze is high.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       code <= CODE_WIDTH'(32);
     end else if (code_write) begin
       code <= code_write_value;
+    end else if (freeze) begin
+      code <= code;
     end else if (step_down) begin
       if (code == 0 || code - 1'b1 < limit_low) begin
         code <= limit_low;

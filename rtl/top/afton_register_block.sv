@@ -34,6 +34,7 @@ module afton_register_block
   output logic [CODE_WIDTH-1:0]                 limit_low,
   output logic [CODE_WIDTH-1:0]                 limit_high,
   output logic [15:0]                           holdoff,
+  output logic                                  freeze,       // AGC_HOLDOFF bit 31
   output logic                                  code_write,
   output logic [CODE_WIDTH-1:0]                 code_write_value,
   input  logic [CODE_WIDTH-1:0]                 code,
@@ -141,7 +142,7 @@ module afton_register_block
         ADDRESS_AGC_CODE: register_value[CODE_WIDTH-1:0] = code;
         ADDRESS_AGC_LIMITS: register_value[13:0] = {limit_high, 2'b00, limit_low};
         ADDRESS_AGC_THRESHOLDS: register_value[29:0] = {threshold_high, 2'b00, threshold_low};
-        ADDRESS_AGC_HOLDOFF: register_value[15:0] = holdoff;
+        ADDRESS_AGC_HOLDOFF: register_value = {freeze, 15'b0, holdoff};
         ADDRESS_TABLE_ROW: register_value[9:0] = {table_harmonic, table_row};
         ADDRESS_TABLE_DATA_LOW: register_value = table_data_low;
         ADDRESS_TABLE_DATA_HIGH: register_value[15:0] = table_data_high;
@@ -257,6 +258,7 @@ module afton_register_block
       threshold_low <= '0;
       threshold_high <= POWER_WIDTH'(16'h3FFF);
       holdoff <= 16'd1024;
+      freeze <= 1'b0;
       table_row <= '0;
       table_harmonic <= '0;
       table_data_low <= '0;
@@ -274,7 +276,10 @@ module afton_register_block
             threshold_low <= access_write_data[13:0];
             threshold_high <= access_write_data[29:16];
           end
-          ADDRESS_AGC_HOLDOFF: holdoff <= access_write_data[15:0];
+          ADDRESS_AGC_HOLDOFF: begin
+            holdoff <= access_write_data[15:0];
+            freeze <= access_write_data[31];
+          end
           ADDRESS_TABLE_ROW: begin
             table_row <= access_write_data[7:0];
             table_harmonic <= access_write_data[9:8];
