@@ -5,8 +5,8 @@ SHELL := /bin/bash
 -include checks/sim.mk
 -include checks/timing.mk
 -include checks/layout.mk
+-include checks/spares.mk
 -include flow/eco.mk
--include eco/gain_freeze/eco.mk
 
 # The thread count is part of every stage's stamp and changes placement, so it is pinned to the one the records use.
 THREADS := 6
@@ -59,7 +59,7 @@ pdn-chain: pins-chain
 	$(call stage,$(CHAIN),,pdn,openroad,flow/pdn_chain.tcl,$(CHAIN_COMMON) build/$(CHAIN)/pins.stamp)
 
 global-place-chain: pdn-chain
-	$(call stage,$(CHAIN),,global_place,openroad,flow/global_place.tcl,$(CHAIN_COMMON) flow/scan_stitch.tcl flow/gate.tcl build/$(CHAIN)/pdn.stamp)
+	$(call stage,$(CHAIN),,global_place,openroad,flow/global_place.tcl,$(CHAIN_COMMON) flow/scan_stitch.tcl flow/spares.tcl flow/spare_sites.py flow/gate.tcl build/$(CHAIN)/pdn.stamp)
 
 place-chain: global-place-chain
 	$(call stage,$(CHAIN),,place,openroad,flow/place.tcl,$(CHAIN_COMMON) build/$(CHAIN)/global_place.stamp)
@@ -111,7 +111,7 @@ pdn-agc: pins-agc
 	$(call stage,$(TOP),,pdn,openroad,flow/pdn_agc.tcl,$(TOP_COMMON) build/$(TOP)/pins.stamp)
 
 global-place-agc: pdn-agc
-	$(call stage,$(TOP),,global_place,openroad,flow/global_place.tcl,$(TOP_COMMON) flow/scan_stitch.tcl flow/gate.tcl build/$(TOP)/pdn.stamp)
+	$(call stage,$(TOP),,global_place,openroad,flow/global_place.tcl,$(TOP_COMMON) flow/scan_stitch.tcl flow/spares.tcl flow/spare_sites.py flow/gate.tcl build/$(TOP)/pdn.stamp)
 
 place-agc: global-place-agc
 	$(call stage,$(TOP),,place,openroad,flow/place.tcl,$(TOP_COMMON) build/$(TOP)/global_place.stamp)
@@ -175,10 +175,11 @@ check-floorplan-selftest:
 	echo "check_floorplan refused the bad floorplan as expected"
 
 # SIGN-OFF
-# Every level is built to GDS, then signed off, the chain first, because each top's run needs the chain's whole run.
-# The project's own checks follow and read what sign-off wrote (netlists and parasitics). The released top's checks
-# and the gain freeze ECO run side by side once the released top is built, each step in a make of its own with its
-# log in build/signoff_steps. Each step runs even when an earlier one failed, and the last line counts them.
+# Every level is built to GDS, then signed off, the chain first, because the top's run needs the chain's whole run.
+# The hand-off views are built before the top's sign-off, which compares them with the committed ones. The project's
+# own checks follow and read what sign-off wrote (netlists and parasitics). Steps run side by side where their inputs
+# allow, each in a make of its own with its log in build/signoff_steps. Each step runs even when an earlier one
+# failed, and the last line counts them.
 SIGNOFF_OUT := build/signoff
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -199,29 +200,22 @@ signoff-agc: gds-agc
 # each other (stage lock); the sign-off runs and checks build nothing.
 STEP_DIR := build/signoff_steps
 SIGNOFF_JOBS ?= 4
-SIGNOFF_STEPS := build-chain signoff-chain build-agc signoff-agc $(OWN_CHECKS) $(LAYOUT_SELFTESTS) \
-	build-eco signoff-eco $(ECO_CHECKS) eco-freeze-off eco-freeze-off-selftest
+SIGNOFF_STEPS := build-chain signoff-chain build-agc handoff signoff-agc $(OWN_CHECKS) $(LAYOUT_SELFTESTS) \
+	spare-check spare-check-selftest
 step = $(STEP_DIR)/$(1).status
 
 $(call step,build-chain): STEP_COMMAND = $(MAKE) --no-print-directory gds-chain abstract-chain
 $(call step,signoff-chain): STEP_COMMAND = $(SIGNOFF_CHAIN_RUN)
 $(call step,build-agc): STEP_COMMAND = $(MAKE) --no-print-directory gds-agc
 $(call step,signoff-agc): STEP_COMMAND = $(SIGNOFF_AGC_RUN)
-$(call step,build-eco): STEP_COMMAND = $(MAKE) --no-print-directory gds-eco
-$(call step,signoff-eco): STEP_COMMAND = $(SIGNOFF_ECO_RUN)
 $(call step,signoff-chain) $(call step,build-agc): $(call step,build-chain)
-$(call step,signoff-agc): $(call step,build-agc) $(call step,signoff-chain)
-$(call step,build-eco): $(call step,build-agc)
-$(call step,signoff-eco): $(call step,build-eco) $(call step,signoff-chain)
+# The top's sign-off compares the committed hand-off views with the ones just built, so the hand-off comes first.
+$(call step,handoff): $(call step,build-agc)
+$(call step,signoff-agc): $(call step,build-agc) $(call step,signoff-chain) $(call step,handoff)
+$(foreach check,spare-check spare-check-selftest,$(call step,$(check))): $(call step,build-agc)
 $(foreach check,topmetal2 utilization extra-drc,$(call step,$(check))): $(call step,build-agc)
 $(foreach check,flat-timing trunk-report clock-slew scan-shift four-state $(LAYOUT_SELFTESTS),$(call step,$(check))): \
 	$(call step,signoff-agc)
-$(foreach check,eco-topmetal2 eco-utilization eco-extra-drc eco-freeze-off eco-freeze-off-selftest,$(call step,$(check))): \
-	$(call step,build-eco)
-# Two extra-DRC runs of six windows each would hold 12 KLayout sessions at once, so the patched top's waits.
-$(call step,eco-extra-drc): $(call step,extra-drc)
-$(foreach check,$(filter-out eco-topmetal2 eco-utilization eco-extra-drc,$(ECO_CHECKS)),$(call step,$(check))): \
-	$(call step,signoff-eco)
 
 $(STEP_DIR)/%.status:
 	@start=$$(date +%s); echo "=== $* started"; \
@@ -244,7 +238,7 @@ signoff:
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_OUT := build/ci
-CI_STEPS := model-test ci-bench ci-bench-chain ci-bench-eco ci-model-eco ci-lock-chain ci-flow check-floorplan-selftest ci-early-chain synth-agc ci-early-agc eco-cones-selftest \
+CI_STEPS := model-test ci-bench ci-bench-chain ci-lock-chain ci-flow check-floorplan-selftest ci-early-chain synth-agc ci-early-agc \
 	four-state $(CHECK_SELFTESTS) handoff-selftest
 
 ci-flow: global-place-chain check-floorplan

@@ -30,6 +30,17 @@ set strap_pitch_m5 37.8
 # PLACEMENT
 set max_wire_length 1000               ;# um between repeaters on a long net
 set place_density 0.62
+set spare_radius 170                     ;# um, cover radius of the spare clusters before legalization
+set spare_clocks {center clk_smp_root readback clk_smp_root band clk_smp_root west pclk_root}
+# Spare mixes by region. The full mix changes a register bit or reset value, an enable, a read-back or a re-timed
+# bit; its tie-high is for a used flop's RESET_B. The north strip holds port buffers and no register, and a clock
+# net would cross a chain to reach it, so its mix has no flop.
+set spare_full {sdfrbpq_1 mux2_1 nand2_1 nand2_1 nor2_1 and2_1 or2_1 xor2_1 xnor2_1 a21oi_1 o21ai_1 inv_1 inv_1
+  buf_2 tiehi}
+set spare_mixes [list center $spare_full west [concat $spare_full sdfrbpq_1] \
+  readback {sdfrbpq_1 sdfrbpq_1 mux2_1 mux2_1 mux2_1 mux2_1 mux2_1 mux2_1 mux2_1 mux2_1 nand2_1 tiehi} \
+  band {sdfrbpq_1 mux2_1 nand2_1 nor2_1 and2_1 or2_1 inv_1 inv_1 buf_2 tiehi} \
+  strip {nand2_1 nor2_1 inv_1 inv_1 buf_2}]
 set signal_layers Metal2-TopMetal1
 set setup_margin 0.0
 

@@ -27,6 +27,14 @@ set strap_offset_tm1 19.2
 # PLACEMENT
 set max_wire_length 1000               ;# um between repeaters on a long net
 set place_density 0.62
+set spare_radius 150                     ;# um, cover radius of the spare clusters before legalization
+set spare_clocks {canceller clk_canceller gain clk_canceller histogram clk_histogram readout clk_histogram}
+# Spare mixes by region. The full mix changes a register bit or reset value, an enable, a read-back or a re-timed
+# bit; its tie-high is for a used flop's RESET_B.
+set spare_full {sdfrbpq_1 mux2_1 nand2_1 nand2_1 nor2_1 and2_1 or2_1 xor2_1 xnor2_1 a21oi_1 o21ai_1 inv_1 inv_1
+  buf_2 tiehi}
+set spare_mixes [list canceller $spare_full gain $spare_full histogram $spare_full \
+  readout [concat $spare_full mux2_1]]
 set signal_layers Metal2-Metal5
 set setup_margin 0.0
 

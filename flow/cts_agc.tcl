@@ -11,6 +11,17 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_wire_rc -clock -layer $clock_wire_layer
 
+# SPARES
+# The trunk's cells are placed at fixed points, so the spares give way to them here and are locked again at the end
+# of the stage, where their record is written anew.
+set spare_cells {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+    lappend spare_cells $inst
+  }
+}
+
 # APB REGION
 # The region that held the pclk registers at the west end during placement keeps every other cell out, so it is
 # dropped here, and tree, repair and hold buffers can stand among those registers.
@@ -863,5 +874,13 @@ set input [open $reports/cts_clock.txt]
 puts [read $input]
 close $input
 report_cts -out_file $reports/cts_tree.txt
+
+set record [open $::env(BUILD_DIR)/spares.txt w]
+foreach inst $spare_cells {
+  $inst setPlacementStatus LOCKED
+  puts $record [format "%s %s %d %d %s" [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+close $record
+puts "spares locked again: [llength $spare_cells]"
 
 save_checkpoint cts

@@ -29,6 +29,9 @@ if {$::env(DESIGN) eq "afton_chain"} {
   stitch_chain 9 [flop_order $apb]
 }
 
+# SPARES
+source $::env(FLOW_DIR)/spares.tcl
+
 save_checkpoint global_place
 
 # CI GATE
