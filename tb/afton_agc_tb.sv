@@ -106,6 +106,8 @@ module afton_agc_tb;
   bit scoreboard_on [CHAINS];
   string scoreboard_last_mismatch;
   longint cycle = 0;
+  realtime smp_edge_time = 0;               // latest clk_smp rising edge
+  realtime smp_period = 1;                  // between the two latest rising edges
   bit checks_armed = 1'b0;
 
   // Shadows of the register block
@@ -269,7 +271,14 @@ module afton_agc_tb;
 
   always @(posedge clk_smp) begin
     cycle <= cycle + 1;
+    smp_period = $realtime - smp_edge_time;
+    smp_edge_time = $realtime;
   end
+
+  // Value of cycle at a later time t, away from a clk_smp edge
+  function automatic longint cycle_at(realtime t);
+    return cycle + longint'($floor((t - smp_edge_time) / smp_period));
+  endfunction
 
   // RESET MONITORS
   always @(negedge rst_smp_n) begin
@@ -2054,41 +2063,55 @@ module afton_agc_tb;
       end
     endtask
 
-    // A clip on chain 1 captured distance cycles after the wait of a timed AGC_HOLDOFF write starts
-    task clip_against_write(logic [31:0] word, int distance, output longint step_edge, output longint accept_edge);
-      longint clip_edge;
+    // A clip on chain 1 whose step is registered offset edges after edge 0
+    // of a timed AGC_HOLDOFF write. Started on a pclk edge, timed_write
+    // samples the setup phase 9 pclk edges later, so the clip is placed from
+    // the planned edge 0. A clip counted in clk_smp cycles from an arbitrary
+    // start skips some offsets, depending on the pclk phase.
+    task clip_against_write(logic [31:0] word, int offset, output longint step_edge, output longint accept_edge);
+      longint planned;
+      @(posedge pclk);
+      planned = cycle_at($realtime + 9.0 * PCLK_PERIOD) + access_edges;
       fork
         timed_write(REG_AGC_HOLDOFF, word, accept_edge);
-        begin
-          wait_cycles(distance);
-          inject_clip(1, clip_edge);
-        end
+        clips_at(planned + offset - STEP_EDGES, 1, $sformatf("clip %0d edges after edge 0", offset));
       join
-      step_edge = clip_edge + STEP_EDGES;
+      step_edge = marker_edge[1] + STEP_EDGES;
     endtask
 
-    // Wait for the next code change, which must come from the first common
+    // The first code change after edge free must come from the first common
     // result decided after edge free whose window began after edge clean. A
     // target of -1 expects the code to move by direction, else to target.
+    // The step can reach the pins before the write completes at the APB, so
+    // the search starts in the code history at edge free.
     task expect_result_step(longint free, longint clean, int direction, int limit, string what, int target = -1);
       int code;
       longint change;
+      longint next;
       longint previous;
       longint expected;
-      code = int'(agc_gain[0]);
+      @(posedge clk_smp);
+      if (free > cycle || cycle - free >= HISTORY) begin
+        fail($sformatf("%s: edge %0d is outside the code history at edge %0d", what, free, cycle));
+        return;
+      end
+      code = int'(code_history[free % HISTORY]);
       change = -1;
-      for (int i = 0; i < limit; i++) begin
-        @(posedge clk_smp);
-        if (int'(agc_gain[0]) != code) begin
-          change = cycle;
-          break;
+      next = free + 1;
+      for (int i = 0; i < limit && change < 0; i++) begin
+        while (next <= cycle && change < 0) begin
+          if (int'(code_history[next % HISTORY]) != code) change = next;
+          next++;
         end
+        if (change < 0) @(posedge clk_smp);
       end
       if (change < 0) begin
         fail($sformatf("%s: no step within %0d cycles", what, limit));
         return;
       end
-      if (int'(agc_gain[0]) != (target < 0 ? code + direction : target)) fail($sformatf("%s: code %0d -> %0d", what, code, agc_gain[0]));
+      if (int'(code_history[change % HISTORY]) != (target < 0 ? code + direction : target)) begin
+        fail($sformatf("%s: code %0d -> %0d", what, code, code_history[change % HISTORY]));
+      end
       expected = -1;
       previous = -1000000;
       foreach (result_samples[i]) begin
@@ -2130,9 +2153,9 @@ module afton_agc_tb;
       done = 1'b0;
       for (int round = 0; round < 4 && !done; round++) begin
         restart_code();
-        for (int distance = 19; distance <= 28; distance++) begin
+        for (int planned = -3; planned <= 4; planned++) begin
           code = int'(agc_gain[0]);
-          clip_against_write(AGC_FREEZE | HOLDOFF, distance, step_edge, accept_edge);
+          clip_against_write(AGC_FREEZE | HOLDOFF, planned, step_edge, accept_edge);
           offset = int'(step_edge - accept_edge);
           what = $sformatf("FREEZE accepted %0d edges before the clip's step", offset);
           if (offset >= -2 && offset <= 3) seen[offset + 2] = 1'b1;
@@ -2178,10 +2201,10 @@ module afton_agc_tb;
       done = 1'b0;
       for (int round = 0; round < 4 && !done; round++) begin
         restart_code();
-        for (int distance = 19; distance <= 28; distance++) begin
+        for (int planned = -3; planned <= 4; planned++) begin
           timed_write(REG_AGC_HOLDOFF, AGC_FREEZE | HOLDOFF, accept_edge);
           code = int'(agc_gain[0]);
-          clip_against_write(HOLDOFF, distance, step_edge, accept_edge);
+          clip_against_write(HOLDOFF, planned, step_edge, accept_edge);
           offset = int'(step_edge - accept_edge);
           what = $sformatf("release accepted %0d edges before the clip's step", offset);
           if (offset >= -2 && offset <= 3) seen[offset + 2] = 1'b1;
@@ -2279,7 +2302,6 @@ module afton_agc_tb;
       longint step_edge;
       longint accept_edge;
       longint release_edge;
-      int distance;
       int offset;
       string what;
       what = drop ? "hold-off of a dropped step" : "hold-off of a step before the freeze";
@@ -2293,12 +2315,10 @@ module afton_agc_tb;
         wait_cycles(10);
         timed_write(REG_AGC_HOLDOFF, AGC_FREEZE | HOLDOFF, accept_edge);
       end else begin
-        distance = 23;
         for (int attempt = 0; attempt < 8; attempt++) begin
-          clip_against_write(AGC_FREEZE | HOLDOFF, distance, step_edge, accept_edge);
+          clip_against_write(AGC_FREEZE | HOLDOFF, 1, step_edge, accept_edge);
           offset = int'(step_edge - accept_edge);
           if (offset == 1) break;
-          distance -= offset - 1;
           apb_write(REG_AGC_HOLDOFF, HOLDOFF);
           wait_cycles(2 * HOLDOFF);
         end
