@@ -87,9 +87,40 @@ if {$shift_crossings} {
   set shift_hold [shift_crossings_hold "before the ECO"]
 }
 
+# SRAM OUTPUTS
+# repair_design leaves SRAM output pins alone, and sign-off's slow corner reads 1.12 times this extraction's wire
+# capacitance (a table's A_DOUT[35] at 71.66 fF against its 64 fF, 64.9 fF here). Every SRAM output pin whose load,
+# so scaled, comes within 2% of the limit gets a buffer of its own, which then drives the old wire. Such a pin alone
+# makes a repair needed.
+proc sram_outputs_over {} {
+  set over {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [lsearch -exact $::sram_macros [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      utl::teeStringBegin
+      report_net -digits 5 [string map {\\ ""} [[$iterm getNet] getName]]
+      set text [utl::teeStringEnd]
+      if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> capacitance]} {
+        utl::error FLW 135 "no capacitance for the net of [$iterm getName]"
+      }
+      if {1.12 * $capacitance >= 0.98 * 0.064} {
+        lappend over [list $iterm $capacitance]
+      }
+    }
+  }
+  return $over
+}
+set sram_over [llength [sram_outputs_over]]
+puts "before the ECO: $sram_over SRAM output pins within 2% of their capacitance limit"
+
 # NOTHING TO REPAIR
 set repair_needed [expr {[sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < $eco_hold_margin \
-  || $shift_hold < $eco_hold_margin || $electrical > 0}]
+  || $shift_hold < $eco_hold_margin || $electrical > 0 || $sram_over > 0}]
 if {!$repair_needed} {
   puts [format "nothing to repair against %.3f ns of setup and %.3f ns of hold margin, route database kept unchanged" \
     $eco_setup_margin $eco_hold_margin]
@@ -161,47 +192,27 @@ if {[llength $unrepaired] > 0} {
 }
 
 # MACRO OUTPUTS
-# repair_design leaves SRAM output pins alone, and sign-off's slow corner reads 1.12 times this extraction's wire
-# capacitance (a table's A_DOUT[35] at 71.66 fF against its 64 fF, 64.9 fF here). Every SRAM output pin whose load,
-# so scaled, comes within 2% of the limit gets a buffer of its own, which then drives the old wire.
-set sram_output_limit 0.064
 set macro_buffers 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [lsearch -exact $sram_macros [[$inst getMaster] getName]] < 0} {
-    continue
+foreach entry [sram_outputs_over] {
+  lassign $entry iterm capacitance
+  set loads {}
+  foreach load [[$iterm getNet] getITerms] {
+    if {$load ne $iterm && [$load isInputSignal]} {
+      lappend loads [$load getName]
+    }
   }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
+  set buffer_name macro_output_[incr macro_buffers]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name $buffer_name -net_name ${buffer_name}_net
+  # the pin's net now holds the pin and the new buffer alone
+  foreach load [[$iterm getNet] getITerms] {
+    if {$load ne $iterm} {
+      set buffer [$load getInst]
     }
-    utl::teeStringBegin
-    report_net -digits 5 [string map {\\ ""} [[$iterm getNet] getName]]
-    set text [utl::teeStringEnd]
-    if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> capacitance]} {
-      utl::error FLW 135 "no capacitance for the net of [$iterm getName]"
-    }
-    if {1.12 * $capacitance < 0.98 * $sram_output_limit} {
-      continue
-    }
-    set loads {}
-    foreach load [[$iterm getNet] getITerms] {
-      if {$load ne $iterm && [$load isInputSignal]} {
-        lappend loads [$load getName]
-      }
-    }
-    set buffer_name macro_output_[incr macro_buffers]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name $buffer_name -net_name ${buffer_name}_net
-    # the pin's net now holds the pin and the new buffer alone
-    foreach load [[$iterm getNet] getITerms] {
-      if {$load ne $iterm} {
-        set buffer [$load getInst]
-      }
-    }
-    lassign [$iterm getAvgXY] ok x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "%s: %.1f fF, buffered" [$iterm getName] [expr {1e3 * $capacitance}]]
   }
+  lassign [$iterm getAvgXY] ok x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: %.1f fF, buffered" [$iterm getName] [expr {1e3 * $capacitance}]]
 }
 puts "buffers at macro output pins over their capacitance: $macro_buffers"
 puts "repair done: [elapsed]"
