@@ -126,6 +126,17 @@ proc flops_of {entries} {
   return $count
 }
 
+proc spares_of {entries} {
+  set count 0
+  foreach entry $entries {
+    set pin [lindex $entry 0]
+    if {![is_macro_pin $pin] && [string match spare_* [lindex [split [get_full_name [$pin instance]] /] end]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc verdict {pass} {
   return [expr {$pass ? "PASS" : "FAIL"}]
 }
@@ -168,21 +179,28 @@ foreach row $rows {
 }
 
 # GATED SHARE
+# Spare flops stay in the share, on either side, because they load the clock like any other flop. They hang on the
+# free-running clk_smp at the top and behind the bank gates in the chains, and their count is reported apart.
 set all_flops [flops_of [dict get $groups free]]
+set spare_flops [spares_of [dict get $groups free]]
 set gated 0
+set gated_spares 0
 dict for {group entries} $groups {
   if {$group ne "free"} {
     set flops [flops_of $entries]
     incr gated $flops
     incr all_flops $flops
+    incr gated_spares [spares_of $entries]
   }
 }
+incr spare_flops $gated_spares
 if {$all_flops == 0} {
   fail "no clk_smp flop found"
 }
 set share [expr {$all_flops ? double($gated) / $all_flops : 0.0}]
 figure gated_flops $gated
 figure clk_smp_flops $all_flops
+figure clk_smp_spare_flops $spare_flops
 figure gated_share [format %.3f $share]
 
 # GATE ENABLES
@@ -352,6 +370,8 @@ puts $output [join $tap_lines "\n"]
 puts $output ""
 puts $output [format "Gated share: %d of %d clk_smp flops behind a regional gate (%.1f%%)" $gated $all_flops \
   [expr {100 * $share}]]
+puts $output [format "Spare flops: %d of the %d clk_smp flops, %d of them behind a regional gate, counted in the share" \
+  $spare_flops $all_flops $gated_spares]
 puts $output ""
 puts $output "Regional gate enables, slack in ns over every path from every startpoint, no exception allowed"
 puts $output [format "%-12s %-50s %6s %8s %8s  %s" gate "enable register (worst setup)" starts setup hold result]

@@ -59,7 +59,20 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 
 # EVERY SCAN FLOP ON EXACTLY ONE CHAIN
-set all [all_flops $top ""]
+# Spare flops (spare_*) are on no chain by design. They are counted apart, and their test enable is held to a tie.
+proc is_spare {path} {
+  return [string match spare_* [lindex [split $path /] end]]
+}
+
+set all {}
+set spares {}
+foreach flop [all_flops $top ""] {
+  if {[is_spare $flop]} {
+    lappend spares $flop
+  } else {
+    lappend all $flop
+  }
+}
 set missing {}
 foreach flop $all {
   if {![dict exists $on_chain $flop]} {
@@ -69,17 +82,41 @@ foreach flop $all {
   }
 }
 puts "scan flops in the hierarchy: [llength $all], on chains: [dict size $on_chain]"
+puts "spare flops in the hierarchy: [llength $spares], on no chain, listed in $out_dir/spare_flops.txt"
 if {[llength $missing] > 0} {
   fail "[llength $missing] scan flops are on no chain, first [lindex $missing 0]"
 }
 
 # TEST ENABLES
-# Every scan flop and clock gate must take its test enable from scan_en.
+# Every scan flop and clock gate must take its test enable from scan_en, and every spare flop from a tie-low cell.
+proc tied_low {module instance pin} {
+  if {![info exists ::connection($module,$instance,$pin)]} {
+    return 0
+  }
+  set net [lindex $::connection($module,$instance,$pin) 0]
+  if {![info exists ::drivers($module,$net)] || [llength $::drivers($module,$net)] != 1} {
+    return 0
+  }
+  lassign [lindex $::drivers($module,$net) 0] instance pin
+  return [expr {$instance ne "=assign" && $::master($module,$instance) eq "sg13g2_tielo" && $pin eq "L_LO"}]
+}
+
 foreach module [list $top $partition] {
   set wrong 0
   set first ""
+  set spare_wrong 0
+  set spare_first ""
   foreach instance $::instances($module) {
     set cell $::master($module,$instance)
+    if {[is_scan_flop $cell] && [is_spare $instance]} {
+      if {![tied_low $module $instance SCE]} {
+        incr spare_wrong
+        if {$spare_first eq ""} {
+          set spare_first "$instance.SCE"
+        }
+      }
+      continue
+    }
     if {![is_scan_flop $cell] && ![regexp {^sg13g2_slgcp_} $cell] && $cell ni $::modules} {
       continue
     }
@@ -95,10 +132,18 @@ foreach module [list $top $partition] {
   if {$wrong > 0} {
     fail "$module: $wrong test enables do not come from scan_en, first $first"
   }
+  if {$spare_wrong > 0} {
+    fail "$module: $spare_wrong spare flops have a test enable that no tie-low cell drives, first $spare_first"
+  }
 }
 
-# RESULTS FOR THE SIMULATION
+# SPARE FLOPS
 file mkdir $out_dir
+set channel [open $out_dir/spare_flops.txt w]
+puts $channel [join $spares "\n"]
+close $channel
+
+# RESULTS FOR THE SIMULATION
 set channel [open $out_dir/lengths.args w]
 for {set index 0} {$index < $chain_count} {incr index} {
   puts $channel "+length$index=[lindex $lengths $index]"
