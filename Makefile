@@ -59,10 +59,10 @@ pdn-chain: pins-chain
 	$(call stage,$(CHAIN),,pdn,openroad,flow/pdn_chain.tcl,$(CHAIN_COMMON) build/$(CHAIN)/pins.stamp)
 
 global-place-chain: pdn-chain
-	$(call stage,$(CHAIN),,global_place,openroad,flow/global_place.tcl,$(CHAIN_COMMON) flow/scan_stitch.tcl flow/spares.tcl flow/spare_sites.py flow/gate.tcl build/$(CHAIN)/pdn.stamp)
+	$(call stage,$(CHAIN),,global_place,openroad,flow/global_place.tcl,$(CHAIN_COMMON) flow/scan_stitch.tcl flow/gate.tcl build/$(CHAIN)/pdn.stamp)
 
 place-chain: global-place-chain
-	$(call stage,$(CHAIN),,place,openroad,flow/place.tcl,$(CHAIN_COMMON) build/$(CHAIN)/global_place.stamp)
+	$(call stage,$(CHAIN),,place,openroad,flow/place.tcl,$(CHAIN_COMMON) flow/spares.tcl flow/spare_sites.py build/$(CHAIN)/global_place.stamp)
 
 cts-chain: place-chain
 	$(call stage,$(CHAIN),,cts,openroad,flow/cts_chain.tcl,$(CHAIN_COMMON) flow/cts_repair.tcl build/$(CHAIN)/place.stamp)
@@ -111,10 +111,10 @@ pdn-agc: pins-agc
 	$(call stage,$(TOP),,pdn,openroad,flow/pdn_agc.tcl,$(TOP_COMMON) build/$(TOP)/pins.stamp)
 
 global-place-agc: pdn-agc
-	$(call stage,$(TOP),,global_place,openroad,flow/global_place.tcl,$(TOP_COMMON) flow/scan_stitch.tcl flow/spares.tcl flow/spare_sites.py flow/gate.tcl build/$(TOP)/pdn.stamp)
+	$(call stage,$(TOP),,global_place,openroad,flow/global_place.tcl,$(TOP_COMMON) flow/scan_stitch.tcl flow/gate.tcl build/$(TOP)/pdn.stamp)
 
 place-agc: global-place-agc
-	$(call stage,$(TOP),,place,openroad,flow/place.tcl,$(TOP_COMMON) build/$(TOP)/global_place.stamp)
+	$(call stage,$(TOP),,place,openroad,flow/place.tcl,$(TOP_COMMON) flow/spares.tcl flow/spare_sites.py build/$(TOP)/global_place.stamp)
 
 cts-agc: place-agc abstract-chain
 	$(call stage,$(TOP),,cts,openroad,flow/cts_agc.tcl,$(TOP_COMMON) flow/cts_repair.tcl build/$(TOP)/place.stamp)
@@ -147,7 +147,8 @@ picture: final-agc final-chain
 		openroad -no_init -no_splash -threads 1 -exit flow/picture.tcl
 	ODB=build/$(CHAIN)/final.odb BOXES=build/$(CHAIN)/picture.boxes \
 		openroad -no_init -no_splash -threads 1 -exit flow/picture.tcl
-	$(PYTHON_EXE) flow/picture.py build/$(TOP)/picture.boxes build/$(CHAIN)/picture.boxes doc/afton_agc_floorplan.png
+	$(PYTHON_EXE) flow/picture.py build/$(TOP)/picture.boxes build/$(CHAIN)/picture.boxes doc/afton_agc_floorplan.png \
+		doc/spares_afton_agc.png doc/spares_afton_chain.png
 
 # PIN ORDER
 pin-order:

@@ -984,6 +984,142 @@ latch is needed.
 - No chain ends on a synchronizer's first stage. Each synchronizer's stages
   are stitched in order and the chain continues past the second stage.
 
+Spare cells
+-----------
+
+From release 1.2 each level carries clusters of spare cells, so that a fix
+found after the masks are made can be done in the metal layers alone. We
+expect such a fix to be one of these:
+
+==============================================  ===========================================
+Fix                                             Cells that make it
+==============================================  ===========================================
+a register bit inverted or its reset value      XOR2, XNOR2 or inverter on the D path,
+changed                                         AND2 or OR2 on the synchronous reset term
+a masked or inverted enable                     NAND2, NOR2, AND2, inverter
+a mux on a read-back or a data select           MUX2, AOI21, OAI21
+a delayed or re-timed control bit               scan flop, buffer
+a gate on a clock-gate enable                   AND2, OR2, NOR2 ahead of the gate's enable
+a weak or long net                              buffer, two inverters
+==============================================  ===========================================
+
+The full mix holds one ``sg13g2_sdfrbpq_1``, ``mux2_1``, two ``nand2_1``,
+``nor2_1``, ``and2_1``, ``or2_1``, ``xor2_1``, ``xnor2_1``, ``a21oi_1``,
+``o21ai_1``, two ``inv_1`` and one ``buf_2``: 14 cells at the drive
+strengths that the design itself uses most (``buf_2`` is the buffer that
+repair uses most, and ``buf_1`` is barred from repair). Every mix with a flop
+also holds a ``sg13g2_tiehi`` with no load, for the flop's ``RESET_B`` once a
+fix uses it. The mix follows the region:
+
+===========================  =========================================  ==================
+Region                       Logic there                                Mix
+===========================  =========================================  ==================
+chain canceller and gain     lanes, LMS, gain and power                 full
+chain histogram              bank counters and their SRAM ports         full
+chain readout                bank read counts, sum and ``hist_count``   full and a MUX2
+top center                   tables, NCO, gain decision, register file  full, a MUX2 and a
+                                                                        flop
+top read-back                the register block's read multiplexer      eight MUX2, two
+                                                                        flops, a NAND2
+top west end                 APB slave on ``pclk``                      full and a flop
+top band                     band pipeline registers, repeaters and     flop, MUX2, NAND2,
+                             the chain gates                            NOR2, AND2, OR2, two
+                                                                        inverters, buffer
+top north strip              baseband port buffers only                 NAND2, NOR2, two
+                                                                        inverters, buffer
+===========================  =========================================  ==================
+
+Placement
+~~~~~~~~~
+
+The flow places the clusters at the end of the placement stage, after global
+placement, scan stitching, port buffering and placement repair
+(``flow/spares.tcl``). A first build placed them right after global
+placement, and 124 top cells, most of them long-wire repeaters that repair
+added later in sparse stretches of the band, then stood over 200 um from a
+spare NAND2. ``flow/spare_sites.py`` covers every placed cell, register and
+port, and at the top the row under the chains where the clock trunk and the
+chain gates come later, with Manhattan diamonds of 150 um (chain) or 170 um
+(top) by a greedy set cover on a 10 um grid, and drops any site that the
+others cover. A cluster therefore stands only where logic or a port buffer
+stands, never under an SRAM or in a channel. A chain cluster takes the name of
+the logic that most of its covered registers belong to, or ``readout`` where
+the readout holds a sixth of them. A top cluster is named by position: the
+band under the chains, its west 150 um, the strip over the chains, and the
+center. The register block gets one more cluster at the centroid of its
+registers, so that a read-back change of up to eight bits finds its
+multiplexers beside the read multiplexer. Each cluster is laid out in three
+rows, its flop and first NAND2 in the middle, so no spare of the mix lies more
+than about 30 um from its site after legalization. A cluster inside a
+placement region (the west end's ``pclk`` region, a tap's gate region) joins
+that region's group. The radii leave 30 to 50 um for legalization and for the
+repair buffers and clock buffers that come later, against the reach bound of
+200 um. Since the chain is hardened once, its clusters stand in all four
+copies.
+
+The strip clusters serve polarity and buffering fixes of the baseband ports
+only. A fix that qualifies a baseband output with a control bit is made inside
+the chain, at its output registers.
+
+Ties and clocks
+~~~~~~~~~~~~~~~
+
+- Every spare input is tied low through ``sg13g2_tielo`` cells of its own
+  cluster, eight loads at most for the kit's fanout limit. Freeing an input is
+  a cut of its Metal1 or Metal2 tie wire.
+- A spare output has no net.
+- Gates, ties and tie nets are ``dont_touch``, so repair never resizes,
+  buffers or removes them, and every spare is ``LOCKED`` where it was
+  legalized.
+- A spare flop's ``D``, ``SCD``, ``SCE`` and ``RESET_B`` are tied low, so it
+  holds 0 in every mode. Its ``CLK`` hangs on its region's root clock
+  (settings ``spare_clocks``): ``clk_histogram`` in histogram and readout
+  clusters, because a readout while the chain is idle opens only the
+  histogram gate, ``clk_canceller`` in canceller and gain clusters,
+  ``pclk_root`` at the west end and ``clk_smp_root`` elsewhere at the top. A
+  flop with a tied clock is a register that is clocked in no mode,
+  which sign-off refuses, as an early run with tied clocks showed. The spare
+  flops are therefore sinks of the clock tree and count in its insertion and
+  skew, and the trunk report counts the top's spare flops among the
+  free-running ``clk_smp`` flops, so they lower the gated share a little. They
+  are left out of ``dont_touch``, because the tree builder stops on a
+  ``dont_touch`` register, and nothing else would touch them.
+- Spare flops are on no scan chain. A fix that uses one stitches it into the
+  chain of its own clock in the same change, between two flops on the same
+  leaf net where possible, and moves its ``SCE`` from the tie to ``scan_en``.
+  The scan shift check then counts it as a chain flop, because only spares
+  whose ``SCE`` is still tied are left out.
+
+What a metal-only change may touch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change with the spares touches Metal1 to Metal5 and Via1 to Via4. TopVia1
+and TopMetal1 carry the supply grid and the chains' supply pins, and stay as
+they are, and the design has no TopMetal2. Metal5 is in the set because the
+band's east-west nets use it at its busiest cut. The partitions' obstruction
+keeps the top's wiring off Metal1 to Metal5 over a chain, so a chain fix is a
+change of the chain's own layout, which all four copies share. The flow fills
+with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, no decap cells, and those
+hold supply rails only, so no spare connection has to move a filler. The
+GDS has no density fill on the metal layers.
+
+The spares are in the final netlist and the GDS, so LVS sees them as they
+are, and their outputs drive nothing, so no compared output depends on them.
+A fix with the spares is an ECO like release 1.1's: its RTL change is a patch
+applied to a copy, equivalence compares that copy with the fixed netlist, and
+an alias list maps each used spare flop to the register that it implements.
+A tie net may be routed as a tree, so freeing an input that is an inner node
+of its tie net also rewires the inputs behind it.
+
+Size and reach
+~~~~~~~~~~~~~~
+
+Each level carries between 1% and 4% of its own cells as spares, with and
+without the ties. Reach is the largest Manhattan distance from any standard
+cell to the nearest spare NAND2, and from any register to the nearest spare
+flop, at most 200 um at each level. ``make spare-check`` measures both on each
+level's final database and fails outside the bounds.
+
 Verification plan
 -----------------
 
@@ -1021,6 +1157,11 @@ Run                     Checks
                         access in the first cycle after it ends (R4, S5)
 ``+test=reset_apb``     the same for ``presetn`` alone, at 8 ``pclk`` cycles
 ``+test=reset_both``    both resets together at their minimum lengths, released in either order
+``+test=freeze``        ``AGC_HOLDOFF.FREEZE``: a step registered at edge 0 lands, one at edge 1 is
+                        dropped, none after; the hold-off and spoiled rules while frozen; an
+                        ``AGC_CODE`` write while frozen; ``FREEZE`` across each reset; a digital gain
+                        and a window exponent change while frozen, with the first result after the
+                        release against the model
 ``afton_chain_tb``      the chain alone, ``+test=readout``: a readout held while the chain collects,
                         ``hist_read`` dropped with the address changed, and a one-edge ``rst_n`` with
                         ``hist_read`` low, against the chain's pin rules in ``doc/interface.rst``
@@ -1082,3 +1223,12 @@ top-level constructs that Icarus does not compile (the sine table, the lane
 phase registers and the table row select), with no change of function. From
 here on, an RTL change needs a reason from a report, a review finding or a
 failing test, and names it in its commit.
+
+Release 1.2 changes the RTL once more, for the gain freeze (``AGC_HOLDOFF``
+bit 31, ``doc/interface.rst``). Release 1.1 carried that function as a layout
+ECO and signed it off against its patched RTL
+(``eco/gain_freeze/gain_freeze.patch``). Release 1.2 applies that patch to
+``rtl/``, ``model/``, ``tb/`` and ``design.json`` unchanged, so ``rtl/``
+equals the RTL that release 1.1 signed off, including the ``keep``
+attributes on the two decision nets without the freeze, which now only name
+those nets in the netlist.

@@ -29,9 +29,6 @@ if {$::env(DESIGN) eq "afton_chain"} {
   stitch_chain 9 [flop_order $apb]
 }
 
-# SPARES
-source $::env(FLOW_DIR)/spares.tcl
-
 save_checkpoint global_place
 
 # CI GATE

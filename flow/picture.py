@@ -4,11 +4,11 @@ import klayout.db as db
 import klayout.lay as lay
 
 # ARGUMENTS
-top_boxes, chain_boxes, png_file = sys.argv[1:4]
+top_boxes, chain_boxes, png_file, top_map_file, chain_map_file = sys.argv[1:6]
 
 
 def read_boxes(path):
-    items = {"die": [], "row": [], "block": [], "cell": []}
+    items = {"die": [], "row": [], "block": [], "cell": [], "spare": []}
     dbu = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -64,6 +64,7 @@ styles = [
     ("strip", 0x8a4f9e, 0xdcbde8, 1),
     ("strip_cells", 0x7a3f8e, 0x7a3f8e, 0),
     ("table", 0xe0b090, 0x8a3a10, 1),
+    ("spare", 0xe0201c, 0xe0201c, 1),
     ("text", 0x000000, 0x000000, 0),
 ]
 layers = {name: layout.layer(number + 1, 0) for number, (name, *_) in enumerate(styles)}
@@ -75,6 +76,10 @@ for box in chain["cell"]:
     chain_cell.shapes(layers["chain_cells"]).insert(box)
 for master, orient, origin, box in chain["block"]:
     chain_cell.shapes(layers["histogram"]).insert(box)
+# A spare is drawn 2 um larger all round, so that a cluster shows at the picture's scale.
+spare_margin = 2 * top_dbu
+for box in chain["spare"]:
+    chain_cell.shapes(layers["spare"]).insert(box.enlarged(spare_margin, spare_margin))
 
 # TOP
 top_cell = layout.create_cell("afton_agc")
@@ -118,6 +123,8 @@ for name, region in areas.items():
     top_cell.shapes(layers[name]).insert(region.merged())
 for box in top["cell"]:
     top_cell.shapes(layers[area_of(box) + "_cells"]).insert(box)
+for box in top["spare"]:
+    top_cell.shapes(layers["spare"]).insert(box.enlarged(spare_margin, spare_margin))
 
 # LEGEND
 width = 1600
@@ -125,7 +132,7 @@ scale = die.width() / (width - 20)
 text_height = int(14 * scale)
 generator = db.TextGenerator.default_generator()
 legend = [("chain", "afton_chain partition"), ("histogram", "histogram SRAM"), ("table", "reference table SRAM"),
-          ("band", "south band"), ("center", "center"), ("strip", "north strip")]
+          ("band", "south band"), ("center", "center"), ("strip", "north strip"), ("spare", "spare cells")]
 x = die.left
 y = die.bottom - 3 * text_height
 for name, label in legend:
@@ -156,7 +163,21 @@ view.max_hier()
 
 # The image is rendered three times oversampled, so that cells narrower than a pixel average out into a shade that
 # follows the placement density.
-frame = top_cell.bbox().enlarged(int(10 * scale), int(10 * scale))
-height = int(round(width * frame.height() / frame.width()))
-view.save_image_with_options(png_file, width, height, 0, 3, 0, frame.to_dtype(layout.dbu), False)
+def save(cell, file_name, width, levels):
+    view.active_cellview().cell = cell
+    view.max_hier_levels = levels
+    frame = cell.bbox().enlarged(int(10 * scale), int(10 * scale))
+    height = int(round(width * frame.height() / frame.width()))
+    view.save_image_with_options(file_name, width, height, 0, 3, 0, frame.to_dtype(layout.dbu), False)
+    return height
+
+
+height = save(top_cell, png_file, width, 10)
 print(f"picture: {png_file}, {width} x {height} px, {len(top['cell'])} top and 4 x {len(chain['cell'])} chain cells")
+
+# SPARE MAPS
+# The top's map shows the chains as outlines, and the chain's map shows one chain alone.
+height = save(top_cell, top_map_file, width, 1)
+print(f"picture: {top_map_file}, {width} x {height} px, {len(top['spare'])} top spares")
+height = save(chain_cell, chain_map_file, 800, 10)
+print(f"picture: {chain_map_file}, 800 x {height} px, {len(chain['spare'])} chain spares")

@@ -15,7 +15,7 @@ foreach row [$block getRows] {
 
 # INSTANCES
 # Fill cells are left out, because they would shade every row as fully used.
-set counts [dict create block 0 cell 0]
+set counts [dict create block 0 cell 0 spare 0]
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
     utl::error FLW 150 "[$inst getName] is not placed"
@@ -27,12 +27,14 @@ foreach inst [$block getInsts] {
     puts $out "block [$master getName] [$inst getOrient] $x $y [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
     dict incr counts block
   } elseif {[$master isCore] && ![$master isFiller]} {
-    puts $out [box_line cell [$inst getBBox]]
-    dict incr counts cell
+    set kind [expr {[string match spare_* [$inst getName]] ? "spare" : "cell"}]
+    puts $out [box_line $kind [$inst getBBox]]
+    dict incr counts $kind
   }
 }
 close $out
 if {[dict get $counts cell] == 0} {
   utl::error FLW 151 "no placed standard cell in $::env(ODB)"
 }
-puts "picture: [dict get $counts block] macros, [dict get $counts cell] cells, [llength [$block getRows]] rows from [$block getName]"
+puts "picture: [dict get $counts block] macros, [dict get $counts cell] cells, [dict get $counts spare] spares,\
+  [llength [$block getRows]] rows from [$block getName]"

@@ -29,6 +29,11 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 global_connect
+
+# SPARES
+# The clusters are placed once port buffers and repair buffers stand, so that they cover the long-wire repeaters in
+# the sparse stretches of the band too.
+source $::env(FLOW_DIR)/spares.tcl
 check_placement -verbose
 
 # SUPPLY

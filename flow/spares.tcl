@@ -1,4 +1,3 @@
-# Spare clusters for metal-only changes, sourced by global_place.tcl once the cells are legalized and stitched.
 
 # PLACED CELLS
 set spare_points $::env(BUILD_DIR)/spare_points.txt
@@ -38,6 +37,11 @@ if {[llength $chains] > 0} {
   puts $points [format "outline band_top %.2f" [ord::dbu_to_microns $band_top]]
   puts $points [format "outline strip_bottom %.2f" [ord::dbu_to_microns $strip_bottom]]
   puts $points [format "outline west_end %.2f" [expr {[ord::dbu_to_microns [$core xMin]] + $apb_width}]]
+  # The clock trunk and the chain gates come at the clock tree stage, along the top rows of the band.
+  set trunk_y [expr {[ord::dbu_to_microns $band_top] - 10.0}]
+  for {set x [expr {[ord::dbu_to_microns [$core xMin]] + 5.0}]} {$x < [ord::dbu_to_microns [$core xMax]]} {set x [expr {$x + 10.0}]} {
+    puts $points [format "cell %.2f %.2f trunk" $x $trunk_y]
+  }
 }
 close $points
 
