@@ -4,9 +4,11 @@ set spare_points $::env(BUILD_DIR)/spare_points.txt
 set spare_sites $::env(BUILD_DIR)/spare_sites.txt
 set points [open $spare_points w]
 set chains {}
+set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
+    lappend macros [$inst getBBox]
     if {[$master getName] eq "afton_chain"} {
       lappend chains [$inst getBBox]
     }
@@ -37,10 +39,43 @@ if {[llength $chains] > 0} {
   puts $points [format "outline band_top %.2f" [ord::dbu_to_microns $band_top]]
   puts $points [format "outline strip_bottom %.2f" [ord::dbu_to_microns $strip_bottom]]
   puts $points [format "outline west_end %.2f" [expr {[ord::dbu_to_microns [$core xMin]] + $apb_width}]]
-  # The clock trunk and the chain gates come at the clock tree stage, along the top rows of the band.
-  set trunk_y [expr {[ord::dbu_to_microns $band_top] - 10.0}]
-  for {set x [expr {[ord::dbu_to_microns [$core xMin]] + 5.0}]} {$x < [ord::dbu_to_microns [$core xMax]]} {set x [expr {$x + 10.0}]} {
-    puts $points [format "cell %.2f %.2f trunk" $x $trunk_y]
+
+  # Repair and the clock tree add repeaters and clock buffers later, anywhere along the band and in the center, so
+  # every row there counts as placed, except under a macro.
+  set edges [lsort -integer -index 0 [lmap box $chains {list [$box xMin] [$box xMax]}]]
+  set center_left 0
+  set center_right 0
+  foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
+    if {[lindex $east 0] - [lindex $west 1] > $center_right - $center_left} {
+      set center_left [lindex $west 1]
+      set center_right [lindex $east 0]
+    }
+  }
+  set step [ord::microns_to_dbu 10.0]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y < $band_top} {
+      set left [$box xMin]
+      set right [$box xMax]
+    } elseif {$y < $strip_bottom} {
+      set left [expr {max([$box xMin], $center_left)}]
+      set right [expr {min([$box xMax], $center_right)}]
+    } else {
+      continue
+    }
+    for {set x [expr {$left + $step / 2}]} {$x < $right} {incr x $step} {
+      set inside 0
+      foreach macro $macros {
+        if {$x >= [$macro xMin] && $x <= [$macro xMax] && $y >= [$macro yMin] && $y <= [$macro yMax]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        puts $points [format "cell %.2f %.2f row" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      }
+    }
   }
 }
 close $points
