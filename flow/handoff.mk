@@ -4,7 +4,6 @@
 HANDOFF_BUILD ?= build
 HANDOFF_DIR ?= $(HANDOFF_BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF_BUILD)/handoff_work
-HANDOFF_TRUNK ?= $(HANDOFF_BUILD)/checks/trunk-report
 HANDOFF_THREADS ?= $(or $(THREADS),2)
 HANDOFF_PYTHON ?= python3
 HANDOFF_TOP := afton_agc
@@ -33,7 +32,7 @@ session_env = FLOW_DIR=flow DESIGN=$(1) BUILD_DIR=$(HANDOFF_BUILD)/$(1) CHAIN_DI
 run_logged = $(2) > $(3) 2>&1 || { tail -20 $(3); echo "$(1): FAILED, log in $(3)"; exit 1; }; \
 	grep -q '$(4)' $(3) || { tail -20 $(3); echo "$(1): no closing line, log in $(3)"; exit 1; }
 
-.PHONY: handoff handoff-inputs handoff-views handoff-checks handoff-selftest
+.PHONY: handoff handoff-inputs handoff-views handoff-checks handoff-selftest views
 
 handoff: handoff-checks
 	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST.txt | LC_ALL=C sort | xargs sha256sum > MANIFEST.txt
@@ -100,8 +99,7 @@ $(HANDOFF_DIR)/checks/abstract.txt: $(HANDOFF_DIR)/lef/$(HANDOFF_TOP).lef flow/$
 define handoff_sdc
 $(HANDOFF_DIR)/sdc/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc flow/handoff/sdc.tcl $(HANDOFF_DIR)/spef/$(1).$(3).spef
 	$$(call run_logged,sdc $(1) $(2) $(3),$$(call session_env,$(1)) CORNER=$(3) SDC_IN=$$< SDC_OUT=$$@ \
-	  SPEF_FILE=$(HANDOFF_DIR)/spef/$(1).$(3).spef \
-	  BUILD_HASH=$$$$(sha256sum $(HANDOFF_BUILD)/$(1)/final.odb | cut -c1-16) \
+	  MODE=$(2) SPEF_FILE=$(HANDOFF_DIR)/spef/$(1).$(3).spef \
 	  $$(OPENROAD_SESSION) flow/handoff/sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$(1)_$(2)_$(3).log,^standalone constraints written)
 
 $(HANDOFF_WORK)/slack/$(1).$(2).$(3).sourced.txt: constraints/$(1).$(2).sdc flow/handoff/port_slack.tcl $(HANDOFF_DIR)/spef/$(1).$(3).spef
@@ -157,19 +155,40 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(corner))))
 
 # TRUNK REPORT
-# The trunk report is copied when the build has one (make trunk-report). Its absence is written into the summary.
-$(HANDOFF_DIR)/trunk/copied.txt: | handoff-inputs
-	if ls $(HANDOFF_TRUNK)/table_*.txt > /dev/null 2>&1; then \
-	  cp $(HANDOFF_TRUNK)/table_*.txt $(HANDOFF_TRUNK)/trunk_*.csv $(HANDOFF_DIR)/trunk/ && \
-	  echo "trunk report: copied from $(HANDOFF_TRUNK)" > $@; \
-	else echo "trunk report: not handed off, $(HANDOFF_TRUNK) holds no table" > $@; fi
+# The trunk report of make trunk-report, run on the netlists and parasitics of the hand-off's own extraction, so that
+# the hand-off does not wait for the whole sign-off. Its summary is the check, and its tables are views. Every input
+# path is given on the command line, because this make exports the default paths of checks/timing.mk, and in the
+# sub-make those would win over its ?= defaults.
+HANDOFF_TRUNK = $(HANDOFF_WORK)/trunk-report
+HANDOFF_TRUNK_CORNERS := slow fast
+HANDOFF_TRUNK_FILES := $(foreach corner,$(HANDOFF_TRUNK_CORNERS),table_$(corner).txt trunk_$(corner).csv)
+
+$(HANDOFF_DIR)/checks/trunk_report.txt: $(foreach design,$(HANDOFF_DESIGNS),$(HANDOFF_WORK)/signoff/$(design)/parasitics.done) \
+	$(HANDOFF_BUILD)/$(HANDOFF_TOP)/final.odb checks/timing.mk checks/trunk_report.tcl checks/timing_common.tcl \
+	constraints/$(HANDOFF_TOP).func.sdc
+	$(MAKE) --no-print-directory -f checks/timing.mk trunk-report THREADS=$(HANDOFF_THREADS) TRUNK_OUT=$(HANDOFF_TRUNK) \
+	  TRUNK_CORNERS="$(HANDOFF_TRUNK_CORNERS)" TIMING_TOP_ODB=$(HANDOFF_BUILD)/$(HANDOFF_TOP)/final.odb \
+	  TIMING_CHAIN_ODB=$(HANDOFF_BUILD)/$(HANDOFF_CHAIN)/final.odb \
+	  TIMING_CHAIN_VIEW=$(HANDOFF_BUILD)/$(HANDOFF_CHAIN)/$(HANDOFF_CHAIN)_%.lib \
+	  TIMING_TOP_NETLIST=$(HANDOFF_WORK)/signoff/$(HANDOFF_TOP)/layout/final.v \
+	  TIMING_CHAIN_NETLIST=$(HANDOFF_WORK)/signoff/$(HANDOFF_CHAIN)/layout/final.v \
+	  TIMING_TOP_SPEF=$(HANDOFF_WORK)/signoff/$(HANDOFF_TOP)/parasitics/@.spef \
+	  TIMING_CHAIN_SPEF=$(HANDOFF_WORK)/signoff/$(HANDOFF_CHAIN)/parasitics/@.spef \
+	  > $(HANDOFF_WORK)/logs/trunk_report.log 2>&1 || true
+	sed -n '/^figure /,$$p' $(HANDOFF_WORK)/logs/trunk_report.log | grep -v '^make' > $@ || true
+	tail -n 1 $@ | grep -q -E '^trunk-report: (PASS|FAIL)' || \
+	  echo "trunk-report: FAIL (no verdict, log in $(HANDOFF_WORK)/logs/trunk_report.log)" >> $@
+
+# A report that stopped before its tables leaves these views missing, and the hand-off fails on them.
+$(addprefix $(HANDOFF_DIR)/trunk/,$(HANDOFF_TRUNK_FILES)): $(HANDOFF_DIR)/trunk/%: $(HANDOFF_DIR)/checks/trunk_report.txt
+	cp $(HANDOFF_TRUNK)/$* $@
 
 # VIEWS AND CHECKS
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES) lef/$(HANDOFF_TOP).lef trunk/copied.txt \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES) lef/$(HANDOFF_TOP).lef $(addprefix trunk/,$(HANDOFF_TRUNK_FILES)) \
 	$(foreach corner,$(HANDOFF_CORNERS),lib/$(HANDOFF_TOP)_$(corner).lib) \
 	$(foreach design,$(HANDOFF_DESIGNS),$(foreach corner,$(HANDOFF_CORNERS),spef/$(design).$(corner).spef \
 	  $(foreach mode,$(HANDOFF_MODES),sdc/$(design).$(mode).$(corner).sdc))))
-HANDOFF_CHECKS := $(addprefix $(HANDOFF_DIR)/checks/,abstract.txt \
+HANDOFF_CHECKS := $(addprefix $(HANDOFF_DIR)/checks/,abstract.txt trunk_report.txt \
 	$(foreach corner,$(HANDOFF_CORNERS),liberty_$(corner).txt budgets_$(corner).txt) \
 	$(foreach design,$(HANDOFF_DESIGNS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  sdc_$(design)_$(mode)_$(corner).txt))))
@@ -181,10 +200,25 @@ handoff-views: $(HANDOFF_VIEWS)
 handoff-checks: $(HANDOFF_CHECKS) $(HANDOFF_VIEWS)
 	@{ for check in $(HANDOFF_CHECKS); do \
 	    tail -n 1 $$check 2>/dev/null | grep -E ': (PASS|FAIL)' || echo "$$(basename $$check .txt): FAIL (no result)"; \
-	  done; cat $(HANDOFF_DIR)/trunk/copied.txt; } > $(HANDOFF_DIR)/checks/summary.txt; \
+	  done; } > $(HANDOFF_DIR)/checks/summary.txt; \
 	failed=$$(grep -c -E ': FAIL' $(HANDOFF_DIR)/checks/summary.txt); \
 	echo "$$failed failed" >> $(HANDOFF_DIR)/checks/summary.txt; \
 	test $$failed -eq 0 || { cat $(HANDOFF_DIR)/checks/summary.txt; exit 1; }
+
+# COMMITTED VIEWS
+# The text views that the chip team integrates are kept in views/, so that sign-off compares them with the ones just
+# built. They are taken only from a hand-off whose checks all passed. The chain's own LEF, Liberty and constraints
+# stay inside the block, and GDS, netlists and SPEF are never committed.
+VIEWS_DIR ?= views
+VIEWS_FILES := lef/$(HANDOFF_TOP).lef pins/$(HANDOFF_TOP).pins $(addprefix trunk/,$(HANDOFF_TRUNK_FILES)) \
+	$(foreach corner,$(HANDOFF_CORNERS),lib/$(HANDOFF_TOP)_$(corner).lib \
+	  $(foreach mode,$(HANDOFF_MODES),sdc/$(HANDOFF_TOP).$(mode).$(corner).sdc))
+
+views: handoff
+	rm -rf $(addprefix $(VIEWS_DIR)/,lef lib pins sdc trunk)
+	mkdir -p $(addprefix $(VIEWS_DIR)/,lef lib pins sdc trunk)
+	for file in $(VIEWS_FILES); do cp $(HANDOFF_DIR)/$$file $(VIEWS_DIR)/$$file || exit 1; done
+	@echo "views: $(words $(VIEWS_FILES)) files copied from $(HANDOFF_DIR) to $(VIEWS_DIR)"
 
 # SELF-TEST
 # A bad abstract (a pin on the wrong edge and out of order, a missing pin, a TopMetal2 shape, no VSS, layers left
