@@ -495,7 +495,10 @@ fixes are in those two documents, in the patch and in the ECO scripts.
        first result after release.
      - minor
      - None. The released rules for configuration changes while running hold.
-     - not tested
+     - ``+test=freeze`` (``freeze_config``, from release 1.2): a gain change
+       and a window exponent change while frozen, running and idle, with the
+       first result after the release, its edge and its code checked against
+       the model (``tests/cases/gain_freeze_config_cases.hex``)
    * - G16
      - The hand-off views, trunk report and ``ID`` were not said to change or
        not.
@@ -539,6 +542,258 @@ fixes are in those two documents, in the patch and in the ECO scripts.
      - minor
      - Reworded in the interface note.
      - read
+
+Base review (release 1.2)
+-------------------------
+
+Release 1.2 folds the gain freeze into the RTL and adds spare cells at both
+levels. The spare plan (``doc/plan.rst``, Spare cells) and the RTL of 1.2
+were reviewed from the requirements, the specification and the plan alone,
+with the RTL compared against release 1.1's patched copy
+(``eco/gain_freeze/gain_freeze.patch`` on ``52a91ca``): ``rtl/`` is identical
+to it. 20 findings came out (B1 to B20). The Fix column says what was done;
+where nothing was done the row says so and the item stays open in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A fix needs a new control bit inside every chain, for example the free
+       bit 11 of ``CHAIN_CONFIG<k>`` to move the histogram bin from ``>> 3``
+       to ``>> 4``, or a new status bit from the chain to the register block.
+       The chain has no unused pin, and every chain input is registered in the
+       band and again at the chain's pins. No spare of either level can carry
+       the bit across the boundary, and a new pin changes the chain's abstract
+       and pin order, which is more than a metal change of one level.
+     - serious
+     - Not done. Spare pins change the partition's interface, pin order and
+       abstract, which this base keeps as released. A fix that needs a new bit
+       across the chain's edge is a full mask change.
+     - open (README)
+   * - B2
+     - A fix changes what a 14-bit field reads back (``CHAIN_POWER<k>`` or a
+       threshold of ``AGC_THRESHOLDS``) or the 18-bit sum of
+       ``HIST_BIN<k>[b]``. It needs one multiplexer per bit at the register
+       block's read multiplexer. A center cluster holds two MUX2, an AOI21
+       and an OAI21, and with 170 um diamonds about two or three clusters
+       stand within 200 um of the read multiplexer, which is enough for some
+       six to nine bits. The fix table gives "a mux on a read-back" with no
+       width.
+     - moderate
+     - A read-back cluster at the centroid of the register block's registers:
+       eight MUX2, two flops, a NAND2. With the center clusters' MUX2 within
+       reach, a read-back change of eight bits is planned; wider ones take
+       AOI21 and OAI21 pairs or are a full mask change.
+     - ``make spare-check`` lists the ``readback`` cluster and its cells on the
+       top's final database
+   * - B3
+     - ``ID`` reads 0x41470100 + H in releases 1.0, 1.1 and 1.2, and synthesis
+       folds the constant into the read multiplexer's logic. After a metal fix
+       software cannot tell the fixed part from the unfixed one, and changing
+       an ``ID`` bit takes spare gates in the read path (B2) rather than a
+       swap of one tie connection.
+     - moderate
+     - Not done. A metal-programmable revision field is a new register field,
+       which the interface of this base does not have.
+     - open (README)
+   * - B4
+     - The fix table makes a gate on a clock-gate enable with AND2, OR2 or
+       NOR2, but the chain gates stand in the band, whose mix has no AND2 or
+       OR2. One new term on both gates of a tap takes the NAND2 and an
+       inverter for one gate and the MUX2, used as an AND through its tied-low
+       input, for the other. That leaves the tap's cluster with a NOR2, an
+       inverter, the buffer and the flop.
+     - minor
+     - An AND2 and an OR2 were added to the band mix.
+     - ``make spare-check``, spares by master and region
+   * - B5
+     - The ``pclk`` domain, about 100 flops in the band's first 150 um, has at
+       most one spare flop, the one of the west-end cluster. A fix that adds a
+       third stage to both ``pclk`` synchronizers of the crossing (acknowledge
+       and ``clk_smp`` reset state) needs two ``pclk`` flops, and no other
+       cluster has one. The reach figure cannot see this, because it measures
+       the distance from a register to the nearest spare flop of any clock.
+     - moderate
+     - The west end's mix holds a second flop, on ``pclk_root``.
+     - ``make spare-check`` lists each spare flop's clock net
+   * - B6
+     - A top fix adds an east-west net between the register block and a west
+       tap, for example a new term on chain 0's gate enables. It must cross
+       the cut just west of the center, which holds 411 nets on 59.3% of the
+       693 Metal3 and Metal5 tracks, 4 nets under the 60% ceiling. The
+       metal-only change is Metal1 to Metal4, so Metal5, which carries part
+       of the band's east-west nets, is closed to the fix, and the plan gives
+       no figure for free Metal3 tracks. A chain fix meets the same limit,
+       since the chain routes its signals up to Metal5.
+     - moderate
+     - The metal-only set is Metal1 to Metal5 with Via1 to Via4 (plan). No
+       Metal3 track reserve was set.
+     - the plan's layer list; band track use stays as ``make utilization``
+       reports it
+   * - B7
+     - The north strip's clusters can combine only the baseband nets already
+       in the strip. A fix that masks ``bb<k>_valid`` with a register bit has
+       no way in, because over a chain the top routes only on TopMetal1, which
+       the change excludes. The bit would run north through a side gap of the
+       center, past both tables, and along the 18.90 um strip, about 3 mm for
+       chain 0.
+     - minor
+     - The plan says that strip clusters serve polarity and buffering fixes of
+       the baseband ports only.
+     - the plan
+   * - B8
+     - Reach is a Manhattan distance, but an SRAM blocks Metal1 to Metal4 and
+       Metal5 is outside the change. A capture register in the channel between
+       the two stacked tables can stand 150 um from a cluster below the lower
+       table (118.78 um tall) and pass the 200 um bound, while a wire between
+       them has to leave the channel through a 50 um side gap, up to about
+       700 um long.
+     - minor
+     - Not done. Reach stays a Manhattan distance.
+     - open (README)
+   * - B9
+     - A spare output has no net, so the router never shows that its pin can
+       be reached. An output pin covered by a tie wire, a neighbour's route or
+       a via stack under a Metal5 strap is found only when a fix is routed.
+     - minor
+     - Not done. The spares' output pins are not checked for access.
+     - open (README)
+   * - B10
+     - A tie net with up to eight loads is routed as a Steiner tree, so a
+       spare input can be an inner node with other inputs behind it. Cutting
+       its wire to free it leaves those inputs floating. Inside a chain the
+       router can also take a tie net up to Metal5, which the change must not
+       touch. "A cut of its Metal1 or Metal2 tie wire" holds only for a leaf
+       on Metal1 or Metal2.
+     - moderate
+     - The plan says that freeing an inner node of a tie tree rewires the
+       inputs behind it. Tie nets are not kept to Metal1 and Metal2.
+     - open (README)
+   * - B11
+     - A fix that uses a spare flop must drive its ``RESET_B`` high, since the
+       pin is an asynchronous active-low clear and is tied low. The clusters
+       hold only ``sg13g2_tielo``, so the 1 has to come from a spare inverter,
+       NAND2 or NOR2 with tied-low inputs. In a band cluster a re-timed bit
+       with a synchronous reset then takes the flop, an inverter for
+       ``RESET_B``, and the NAND2 and the other inverter for the reset term.
+       The plan's note on a used spare flop names only scan.
+     - moderate
+     - Every mix with a flop holds a ``sg13g2_tiehi`` with no load. ``RESET_B``
+       stays tied low, so an unused spare flop holds 0.
+     - ``make spare-check``, spares by master
+   * - B12
+     - The chain's spare flop takes the clock of its nearest register. Where
+       that is a canceller register, the readout cluster's flop hangs on
+       ``clk_canceller``. A fix that re-times ``hist_saturated`` by one edge
+       with it fails: a ``HIST_BIN`` read while the chain is idle opens the
+       histogram gate alone (``histogram_enable`` is ``open_next |
+       histogram_access``), so the spare is never clocked and the read
+       returns a stale flag. Moving its clock pin does not help in the
+       canceller region, where no ``clk_histogram`` leaf runs.
+     - moderate
+     - Spare flops take their region's clock (``spare_clocks``):
+       ``clk_histogram`` in histogram and readout clusters, ``clk_canceller``
+       in canceller and gain clusters.
+     - ``make spare-check`` lists each spare flop's clock net
+   * - B13
+     - Spare flops join the clock groups as sinks, and a band cluster placed
+       among the broadcast repeaters between a tap and the split point can
+       stand about 400 um from the nearest band register. At the top each
+       group is levelled to its latest leaf, and in the chain a
+       ``clk_histogram`` group more than 0.065 ns early gets a
+       ``sg13g2_buf_4``. One remote spare leaf can therefore delay and pad a whole
+       group, against a skew margin of 0.131 ns (0.469 ns measured, 0.6 ns
+       allowed).
+     - minor
+     - In the chain spare flops are ordinary sinks. At the top they leave the
+       tree and get leaf buffers of their own once it is built and balanced,
+       because the tree builder had hung lone ones on upper nets up to 690 um
+       away. Their arrivals count in the skew.
+     - the trunk report and ``clk_smp`` skew over the top and all four chains
+       (``make trunk-report``)
+   * - B14
+     - The plan lets a used spare flop stay off the chains "at the cost of one
+       flop of coverage". The flop is then neither controllable nor
+       observable, so the cones that it feeds and samples lose coverage, and
+       the design is no longer full scan. Where it is stitched, it must join
+       the chain of its own clock pin (2k, 2k+1, 8 or 9), its ``SCE`` moves
+       from the tie to ``scan_en``, and a shift path between leaf groups may
+       need a hold buffer, which takes the cluster's only ``buf_2``. No check
+       finds a used spare that is on no chain.
+     - moderate
+     - The plan requires a used spare flop to be stitched into its clock's
+       chain in the same change. The scan shift check leaves out only spare
+       flops whose ``SCE`` is still tied.
+     - ``make scan-shift`` on the final netlists
+   * - B15
+     - Nothing shows that a fix with the spares changes only Metal1 to Metal4
+       and Via1 to Via3. The ECO machinery at hand, the layout ECO of release
+       1.1, placed new cells and ran repair. Any legalization, resizing,
+       buffering or filler change alters the base layers and turns the fix
+       into a full mask set. No trial fix has been routed, filled and run
+       through DRC, LVS and equivalence with the spares in place.
+     - serious
+     - Not done here. A metal-only change with the spares is not part of this
+       base.
+     - open (README)
+   * - B16
+     - "Outside every compared cone" holds only while no spare is used. After
+       a fix the final netlist no longer matches the synthesized netlist, and
+       the used spare flop keeps its spare instance name, so register matching
+       against a patched RTL copy finds an unmatched register on each side.
+       The plan does not say what equivalence and LVS compare after a fix.
+     - moderate
+     - The plan says a spare fix follows release 1.1's ECO rule: patched RTL
+       copy, equivalence against it, alias list for used spares.
+     - the plan; no trial fix
+   * - B17
+     - "Fill cells hold supply rails only" does not hold for the kit's filler
+       list, which contains ``sg13g2_decap_4`` and ``sg13g2_decap_8``. Their
+       Metal1 supply shapes cover most of the cell height, so Metal1 is closed
+       over them. Where the GDS carries density fill on Metal1 to Metal4, the
+       fill stands in the free tracks that a fix needs and must be removed
+       and redone in the changed windows, with the density rules checked
+       again.
+     - minor
+     - The plan names the filler cells (``sg13g2_fill_1``, ``sg13g2_fill_2``,
+       no decap) and says the GDS has no metal density fill.
+     - the plan
+   * - B18
+     - The RTL of 1.2 equals release 1.1's patched RTL line for line, with no
+       difference in ``rtl/``. ``afton_gain_decision`` therefore still holds
+       ``step_down_free`` and ``step_up_free`` under ``keep``, with a comment
+       that they exist so that "the layout ECO reuses the released logic". In
+       1.2 the freeze is built from the RTL, so the comment is wrong and the
+       ``keep`` serves no purpose.
+     - minor
+     - Kept, so that ``rtl/`` equals the RTL that release 1.1 signed off. The
+       ``keep`` attributes now only name the two nets.
+     - sign-off ``equiv`` and the bench of release 1.2
+   * - B19
+     - The verification plan's table has no run for the gain freeze, although
+       the freeze is now part of the RTL and the interface gives its outcome
+       at edges 0, 1 and 2 after a ``FREEZE`` write. A mutant of the freeze
+       term in the code register has no listed run that owns it.
+     - minor
+     - ``+test=freeze`` added to the verification plan's table.
+     - the plan
+   * - B20
+     - The gain-freeze ECO is still in the tree. Applied to a copy of the 1.2
+       tree, its patch finds every RTL hunk already applied and leaves
+       rejects in eight files, and ``patch.sh`` refuses any build whose GDS is
+       not release 1.0. If ``make signoff`` still builds the ECO, a clean 1.2
+       run stops there.
+     - minor
+     - The ECO left main's ``make signoff`` and CI.
+       ``eco/gain_freeze/README.rst`` says it builds only at release 1.1's
+       commit.
+     - the clean-checkout ``make signoff`` of release 1.2
 
 Results
 -------

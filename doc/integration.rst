@@ -41,15 +41,25 @@ chain abstracts            ``lef/afton_chain.lef``,               copies from ``
                            ``lib/afton_chain_<corner>.lib``
 pin orders                 ``pins/afton_agc.pins``,               copies of ``flow/*.pins``
                            ``pins/afton_chain.pins``
-trunk report               ``trunk/``                             copy of ``build/checks/trunk-report``
-                                                                  (``make trunk-report``) where it exists
+trunk report               ``trunk/``                             ``make trunk-report`` (``checks/timing.mk``)
+                                                                  on the hand-off's own extraction of both
+                                                                  levels
 =========================  =====================================  ==============================================
 
 ``MANIFEST.txt`` gives the SHA-256 of every file, and ``checks/`` holds each
 check's result with its verdict on the last line, summed up in
 ``checks/summary.txt``. The make target fails when one check fails, and
-every view is still written. A build without a trunk report is handed off
-without one, and the summary says so.
+every view is still written.
+
+The text views that the chip team integrates are committed in ``views/``
+(``make views``, which copies them only after ``make handoff`` has passed):
+the block LEF, the standalone constraints of both modes at three corners,
+the pin order, the trunk report and the block's Liberty at three corners
+(485 kB each). Sign-off's ``rebuilt`` check (``signoff/afton_agc.toml``)
+compares each with the one that ``make handoff`` has just built from the same
+layout, so a change of view shows in the top's sign-off. ``make signoff``
+therefore builds the hand-off before the top's sign-off. GDS, netlists and
+SPEF are not committed.
 
 Checks
 ~~~~~~
@@ -71,6 +81,8 @@ Result in ``checks/``       Rule
 ``budgets_<c>.txt``         With the constraints' own derates and drivers, every port budget of
                             ``signoff/afton_agc.toml`` (``[[timing.port]]``) has non-negative setup
                             and hold slack on the Liberty.
+``trunk_report.txt``        The trunk report passes on the hand-off's extraction: insertion, skew
+                            and gated share within the requirements.
 ==========================  ============================================================================
 
 ``make handoff-selftest`` shows that the checks refuse bad inputs: an abstract
@@ -131,8 +143,8 @@ Notes on the views
 - ``rst_smp_n`` and ``presetn`` are bounded by
   ``set_max_delay -ignore_clock_latency``, which the model turns into a setup
   arc against the clock, so they are left out of the model's comparison.
-- A standalone constraint file names the script, the committed file, the
-  database with its hash and the SPEF it was generated from. Its clock
+- A standalone constraint file names its design, mode and corner, the script
+  and the committed file it was generated from. Its clock
   arrivals are those of the register nearest the mean arrival, late for max
   and early for min, so one file holds for one build and one corner.
 

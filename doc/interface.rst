@@ -234,7 +234,9 @@ sequence is safe only under three rules:
 
 Software written for release 1.0 must write bits 31:16 of ``AGC_HOLDOFF`` as
 0, or it freezes the gain. ``ID`` is unchanged, and software finds release
-1.1 by writing ``FREEZE`` and reading it back, which on release 1.0 reads 0.
+1.1 or later by writing ``FREEZE`` and reading it back, which on release 1.0
+reads 0. From release 1.2 the freeze is part of the RTL, with the same
+function as in release 1.1.
 A write that leaves the hold-off unchanged does not restart a running
 hold-off, because the counter loads only at a step.
 

@@ -1072,18 +1072,24 @@ Ties and clocks
   buffers or removes them, and every spare is ``LOCKED`` where it was
   legalized.
 - A spare flop's ``D``, ``SCD``, ``SCE`` and ``RESET_B`` are tied low, so it
-  holds 0 in every mode. Its ``CLK`` hangs on its region's root clock
+  holds 0 in every mode. A flop with a tied clock is a register that is
+  clocked in no mode, which sign-off refuses, as an early run with tied
+  clocks showed, so every spare flop is a sink of its region's clock
   (settings ``spare_clocks``): ``clk_histogram`` in histogram and readout
   clusters, because a readout while the chain is idle opens only the
   histogram gate, ``clk_canceller`` in canceller and gain clusters,
-  ``pclk_root`` at the west end and ``clk_smp_root`` elsewhere at the top. A
-  flop with a tied clock is a register that is clocked in no mode,
-  which sign-off refuses, as an early run with tied clocks showed. The spare
-  flops are therefore sinks of the clock tree and count in its insertion and
-  skew, and the trunk report counts the top's spare flops among the
-  free-running ``clk_smp`` flops, so they lower the gated share a little. They
-  are left out of ``dont_touch``, because the tree builder stops on a
-  ``dont_touch`` register, and nothing else would touch them.
+  ``pclk_root`` at the west end and ``clk_smp_root`` elsewhere at the top.
+  In the chain the tree builder takes them as ordinary sinks. At the top the
+  tree builder hung lone spare flops on upper tree nets and leaf delays up to
+  690 um away, which broke the clock pin slew at typical, so the top's tree
+  stage takes them out of the tree and, once the tree is built and balanced,
+  gives each one a leaf buffer of its own beside it, driven from the input
+  net of the nearest leaf buffer of its clock (not from a trunk buffer).
+  Spare flops count in the tree's insertion and skew, and the trunk report
+  counts the top's among the ``clk_smp`` flops, so they lower the gated
+  share a little. They are left out of ``dont_touch``, because the tree
+  builder stops on a ``dont_touch`` register, and nothing else would touch
+  them.
 - Spare flops are on no scan chain. A fix that uses one stitches it into the
   chain of its own clock in the same change, between two flops on the same
   leaf net where possible, and moves its ``SCE`` from the tie to ``scan_en``.

@@ -62,11 +62,14 @@ ECO's checks of its own. Each passed (28 steps, 0 failed).
 =========================  ======  =================================================
 Check on the 1.1 top       Result  Figures
 =========================  ======  =================================================
-``eco-flat-timing``        PASS    setup +0.259 ns, hold +0.045 ns (func fast) and
-                                   +0.039 ns (shift fast), as in 1.0
-``eco-trunk-report``       PASS    ``clk_smp`` insertion 3.494 to 3.963 ns at slow,
-                                   skew 0.469 and 0.300 ns, 90.0% gated, as in 1.0
-``eco-clock-slew``         PASS    every clock pin within 0.5 ns
+``eco-flat-timing``        PASS    timed release 1.0's top (see below); run again
+                                   on the patched top: setup +0.183 ns, hold
+                                   +0.057 ns (func fast) and +0.038 ns (shift fast)
+``eco-trunk-report``       PASS    timed release 1.0's top; run again: ``clk_smp``
+                                   insertion 3.488 to 3.963 ns at slow, skew 0.475
+                                   and 0.301 ns, 90.0% gated
+``eco-clock-slew``         PASS    timed release 1.0's top; run again: every clock
+                                   pin within 0.5 ns (worst 0.419 ns)
 ``eco-scan-shift``         PASS    all ten chains shift end to end; chain 8 holds
                                    1,441 flops (1,440 in 1.0)
 ``eco-four-state``         PASS    no control output unknown after reset, on the
@@ -80,6 +83,13 @@ Check on the 1.1 top       Result  Figures
                                    behind ``freeze_reg``; its self-test (held at 1)
                                    fails as it must
 =========================  ======  =================================================
+
+The three timing checks of the patched top read release 1.0's netlist,
+parasitics and database in that run, because the parent make exported the
+default paths, which override the ones that ``eco.mk`` derived. They were
+run again on the same build with the patched top's files named in full, and
+passed with the figures above (``runs/eco_gain_freeze.rst``). The trunk
+report that ``make handoff-eco`` handed off with 1.1 is release 1.0's.
 
 Open items of 1.1
 ~~~~~~~~~~~~~~~~~

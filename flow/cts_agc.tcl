@@ -22,6 +22,36 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The tree builder hung lone spare flops on upper tree nets and leaf delays up to 690 um away, which broke the clock
+# pin slew at typical. The spare flops therefore leave the tree here and get leaf buffers of their own once it is
+# built and balanced.
+proc clock_domain {net} {
+  if {[$net getName] eq "pclk_root"} {
+    return pclk
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match sg13g2_*lgcp_* [[$driver getMaster] getName]]} {
+      return [clock_domain [[$driver findITerm CLK] getNet]]
+    }
+  }
+  return clk_smp
+}
+set spare_flops {}
+set register_domains {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential] || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops [list $inst [clock_domain [$clock getNet]]]
+    $clock disconnect
+  } else {
+    lappend register_domains [list $inst [clock_domain [$clock getNet]]]
+  }
+}
+
 # APB REGION
 # The region that held the pclk registers at the west end during placement keeps every other cell out, so it is
 # dropped here, and tree, repair and hold buffers can stand among those registers.
@@ -757,6 +787,58 @@ foreach pin $memories {
 }
 balance $tables early
 detailed_placement
+
+# SPARE FLOPS
+# The leaf nets near a spare flop are mostly full, so each spare flop gets a leaf buffer of its own, beside it and
+# driven from the input net of the nearest leaf buffer of its own clock, which makes the two siblings. The trunk's
+# fixed buffers are left out, so that no tap takes an extra load.
+set leaf_drivers {}
+foreach register $register_domains {
+  lassign $register inst domain
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$driver getMaster] getName]] && \
+        [$driver getPlacementStatus] ne "FIRM"} {
+      dict set leaf_drivers [$driver getName] [list $driver $domain]
+    }
+  }
+}
+set spare_clock_master [[ord::get_db] findMaster [lindex $leaf_buffers 0]]
+set index 0
+foreach entry $spare_flops {
+  lassign $entry spare domain
+  lassign [$spare getLocation] x y
+  set best ""
+  set best_distance 1e12
+  dict for {name driver_entry} $leaf_drivers {
+    lassign $driver_entry driver driver_domain
+    set input [[$driver findITerm A] getNet]
+    if {$driver_domain ne $domain || [llength [$input getITerms]] > $leaf_cluster_size} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $input
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 141 "no leaf buffer of $domain with room for [$spare getName]"
+  }
+  set buffer [odb::dbInst_create $block $spare_clock_master clock_spare_$index]
+  set net [odb::dbNet_create $block clock_spare_${index}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $net
+  [$spare findITerm CLK] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+global_connect
+detailed_placement
+puts "spare flops on leaf buffers of their own: $index"
 
 # REPAIR
 if {[file exists $::env(FLOW_DIR)/cts_repair.tcl]} {

@@ -274,3 +274,38 @@ build gave SIGNOFF PASS (33 checks, ``record`` within 2% of release 1.0's
 ``runs/signoff.csv``) in 11 minutes. The signed-off counts include
 ``record``, which a run without ``--record`` compares with
 ``runs/signoff.csv``.
+
+Own timing checks of the patched top, run again
+-----------------------------------------------
+
+In the run above, ``eco-flat-timing``, ``eco-trunk-report`` and
+``eco-clock-slew`` timed release 1.0's top, not the patched one. ``eco.mk``
+passes ``TIMING_TOP`` and ``TIMING_TOP_SIGNOFF``, but the parent make exports
+``TIMING_TOP_NETLIST``, ``TIMING_TOP_SPEF`` and ``TIMING_TOP_ODB`` with their
+default paths, and those override the derived paths in the sub-make. Their
+results were byte-identical to the released top's, and the trunk report that
+``make handoff-eco`` handed off was release 1.0's. The three checks were
+run again on the same build, from the scripts of ``52a91ca``, with the
+patched top's netlist, parasitics and database named in full
+(``TIMING_TOP_NETLIST=build/signoff/afton_agc_gain_freeze/layout/final.v``,
+``TIMING_TOP_SPEF=.../parasitics/@.spef``,
+``TIMING_TOP_ODB=build/gain_freeze/final.odb``):
+
+=================================  =================  =================
+Figure (patched top, flat)         1.1 as recorded     run again
+=================================  =================  =================
+flat-timing                        PASS (1.0's)       PASS
+setup WNS, func slow / fast (ns)   --                 +0.183 / +3.042
+hold WNS, func slow / fast (ns)    --                 +0.102 / +0.057
+hold WNS, shift slow / fast (ns)   --                 +0.102 / +0.038
+``clk_smp`` insertion, slow (ns)   3.494 to 3.963     3.488 to 3.963
+``clk_smp`` skew, slow (ns)        0.469              0.475
+``pclk`` skew, slow (ns)           0.159              0.159
+gated share                        90.0%              90.0%
+clock-path slew, worst (ns)        0.419              0.419
+trunk-report, clock-slew           PASS (1.0's)       PASS, PASS
+=================================  =================  =================
+
+Every figure stays within its bar, so release 1.1's verdicts stand. Its
+handed-off trunk report is release 1.0's and differs from the patched top's
+by up to 1 ps per group.

@@ -10,6 +10,21 @@ no spare cells, so a metal-only change is not possible. The released RTL,
 testbench, model, constraints and flow stay as they are, and ``make
 signoff`` still builds release 1.0 exactly.
 
+From release 1.2 the gain freeze is in the RTL, and the Makefile no longer
+includes ``eco.mk``. This folder is the record of release 1.1, and it builds
+only at release 1.1's commit (``52a91ca``, see ``doc/release.rst``): its
+patch no longer applies to the RTL of 1.2, and ``patch.sh`` accepts only the
+release 1.0 layout.
+
+In release 1.1's records, the own checks ``eco-flat-timing``,
+``eco-trunk-report`` and ``eco-clock-slew`` timed the released top and not
+the patched one. The parent make exports ``TIMING_TOP_NETLIST``,
+``TIMING_TOP_SPEF`` and ``TIMING_TOP_ODB`` with their default paths, and in
+the sub-make those override the paths derived from ``TIMING_TOP`` and
+``TIMING_TOP_SIGNOFF`` that ``eco.mk`` passes. Their results, and the trunk
+report handed off with 1.1, were release 1.0's. The three checks were run
+again on the patched top with full paths (``runs/eco_gain_freeze.rst``).
+
 Everything of the ECO lives here, and its results in ``build/gain_freeze``:
 
 =======================  ==================================================
