@@ -798,10 +798,39 @@ foreach register $register_domains {
   foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
     set driver [$iterm getInst]
     if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$driver getMaster] getName]] && \
-        [$driver getPlacementStatus] ne "FIRM"} {
-      dict set leaf_drivers [$driver getName] [list $driver $domain]
+        [$driver getPlacementStatus] ne "FIRM" && ![string match *_delay_* [$driver getName]]} {
+      dict set leaf_drivers [$driver getName] [list $driver $domain [$inst getName]/CLK]
     }
   }
+}
+
+# A buffer that drives registers from an upper level of its tree, or from inside a delay chain, is early, so only
+# leaf buffers whose registers lie within 0.1 ns of their clock's median arrival can be siblings. One that no
+# propagated clock reaches is left out.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set arrivals {}
+dict for {name entry} $leaf_drivers {
+  lassign $entry driver domain sink
+  if {[catch {arrival $sink} time]} {
+    dict unset leaf_drivers $name
+    continue
+  }
+  dict set leaf_drivers $name [list $driver $domain $time]
+  dict lappend arrivals $domain $time
+}
+dict for {domain times} $arrivals {
+  set sorted [lsort -real $times]
+  set median($domain) [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+dict for {name entry} $leaf_drivers {
+  lassign $entry driver domain time
+  if {abs($time - $median($domain)) > 0.1} {
+    dict unset leaf_drivers $name
+  }
+}
+dict for {domain times} $arrivals {
+  puts [format "%s: %d leaf buffers timed, median arrival %.3f ns" $domain [llength $times] $median($domain)]
 }
 set spare_clock_master [[ord::get_db] findMaster [lindex $leaf_buffers 0]]
 set index 0
@@ -811,7 +840,7 @@ foreach entry $spare_flops {
   set best ""
   set best_distance 1e12
   dict for {name driver_entry} $leaf_drivers {
-    lassign $driver_entry driver driver_domain
+    lassign $driver_entry driver driver_domain time
     set input [[$driver findITerm A] getNet]
     if {$driver_domain ne $domain || [llength [$input getITerms]] > $leaf_cluster_size} {
       continue
