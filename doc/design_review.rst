@@ -833,4 +833,16 @@ they differ.
   ECO's sign-off of the clean-checkout ``make signoff`` of ``e2d4e7e``
   (``runs/eco_gain_freeze.rst``), as did ``equiv``, ``frozen``, ``goals``,
   the shift-mode slack, ``make eco-freeze-off`` and its self-test, and the
-  own checks on the patched top. G15 is not tested.
+  own checks on the patched top. G15 was not tested in release 1.1. The
+  patched top's ``eco-flat-timing``, ``eco-trunk-report`` and
+  ``eco-clock-slew`` had read release 1.0's top in that run; run again on the
+  patched top they pass (``runs/eco_gain_freeze.rst``).
+- G15 and B1 to B20 (release 1.2): ``+test=freeze`` with the G15 case passes
+  in both levels' bench checks of the 1.2 build, at the default phase and at
+  every ``pclk`` phase tried in a bench run of its own; ``make spare-check``
+  passes on both levels and lists the read-back cluster, the band's AND2
+  and OR2, the west end's two flops and the tie-highs (B2, B4, B5, B11);
+  the spare flops' clock nets follow their regions (B12); the scan shift
+  check passes with the 201 spare flops left out (B14); the trunk report's
+  ``clk_smp`` skew with the spare flops is 0.512 ns (B13). B1, B3, B8, B9,
+  B10 and B15 are not done and stay open in the README.

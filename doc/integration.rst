@@ -288,3 +288,60 @@ scan chain 8               one flop longer: ``freeze_reg`` follows
 ``ID``                     unchanged; software finds 1.1 by reading back
                            ``FREEZE``
 =========================  ==================================================
+
+Release 1.2
+-----------
+
+Release 1.2 is a new base with the gain freeze in the RTL and spare cells at
+both levels. For the chip team the block keeps release 1.0's and 1.1's
+outline, pins, pin order and supply grid. ``views/`` holds the text views
+that the chip integrates, and the top's sign-off fails when one of them no
+longer equals the one built from the layout. ``flow/handoff/compare_views.py``
+compared the 1.2 hand-off with release 1.1's:
+
+=========================  ==================================================
+View of the top            Release 1.2 against 1.1
+=========================  ==================================================
+GDS, netlists, SPEF        rebuilt, with the spares and their ties
+block LEF                  equal to 1.1's
+pin orders                 equal to 1.1's
+standalone constraints     the clock arrival lines only: ``clk_smp`` late
+                           arrival 3.6378 to 3.6876 ns at slow (+50 ps),
+                           ``pclk`` 5.3227 to 5.3200 ns, ``scan_clk`` in
+                           shift 5.3433 to 5.4832 ns; the reference registers
+                           nearest the mean arrival are other ones, at slow
+                           ``spare_band_17_sdfrbpq_1_0`` for ``clk_smp``
+Liberty of the block       rewritten; area 4,962,218.5 to 4,961,993.0 um2,
+                           2,034 tables changed on 580 pins at slow, and
+                           ``clk_smp``'s ``max_clock_tree_path`` (rise, slow)
+                           1.847 to 3.712 ns; its port checks against the
+                           layout pass (20 of 20 hand-off checks)
+trunk report               made by the hand-off from its own extraction:
+                           ``clk_smp`` 3.504 to 4.016 ns at slow, skew
+                           0.512 ns, 89.9% gated, 199 spare flops among
+                           8,836 sinks
+scan chain 8               holds ``freeze_reg`` as in 1.1; spare flops are on
+                           no chain
+=========================  ==================================================
+
+The clock arrivals moved because every spare flop is a sink of the tree, and
+the top's spare flops hang on leaf buffers of their own that were added after
+the tree was balanced. The standalone constraints take as reference the
+register nearest the mean arrival, which at slow is now a spare flop; a later
+metal change that moves that spare's clock moves the reference too, and the
+constraints are then written again. The reason for the rise of
+``max_clock_tree_path`` in the block's Liberty was not investigated. The
+block's real insertion is the trunk report's, and chip timing should balance
+to that, as for release 1.0.
+
+Spares
+~~~~~~
+
+``doc/spares_afton_agc.png`` and ``doc/spares_afton_chain.png`` show where
+the spares stand, and ``make spare-check`` lists them by master and region
+(``runs/base_1_2.rst``). A metal-only change of this block may touch Metal1
+to Metal5 and Via1 to Via4. TopVia1 and TopMetal1 carry the supply grid and
+the partitions' supply pins and stay as they are, and the block has no
+TopMetal2, so the chip's TopMetal2 grid over the block is not affected. A fix
+inside the chain changes the chain's own layout, which all four copies
+share.

@@ -1084,7 +1084,9 @@ Ties and clocks
   690 um away, which broke the clock pin slew at typical, so the top's tree
   stage takes them out of the tree and, once the tree is built and balanced,
   gives each one a leaf buffer of its own beside it, driven from the input
-  net of the nearest leaf buffer of its clock (not from a trunk buffer).
+  net of the nearest leaf buffer of its clock whose registers lie within
+  0.1 ns of that clock's median arrival (never a trunk buffer or a buffer of
+  a delay chain).
   Spare flops count in the tree's insertion and skew, and the trunk report
   counts the top's among the ``clk_smp`` flops, so they lower the gated
   share a little. They are left out of ``dont_touch``, because the tree

@@ -1,6 +1,115 @@
 Afton-AGC releases
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 of ``afton_agc`` is the commit tagged ``v1.2``. It is a new base,
+rebuilt from scratch on release 1.0's outline: the gain freeze of release 1.1
+is in the RTL (``rtl/`` equals the RTL that release 1.1 signed off), both
+levels carry spare clusters for metal-only changes (``doc/plan.rst``, Spare
+cells), and the text views that the chip team integrates are committed in
+``views/`` and compared by the top's sign-off (``rebuilt``).
+``runs/base_1_2.rst`` records the trials, the build and the figures.
+
+Sign-off of 1.2
+~~~~~~~~~~~~~~~
+
+The figures below are those of the trial build of ``4c1a88f``'s design and
+flow (``runs/base_1_2.rst``), whose views are the committed ones. A
+clean-checkout ``make signoff`` of ``4c1a88f`` was running when this was
+written.
+
+==============  ====================  ==============
+Level           ``make signoff``      Checks passed
+==============  ====================  ==============
+afton_chain     SIGNOFF PASS          30
+afton_agc       SIGNOFF PASS          32
+==============  ====================  ==============
+
+The top's count includes ``rebuilt`` (the 15 committed views) and
+``levels`` (the chain's run). ``runs/signoff.csv`` was written anew by that
+run (``SIGNOFF_ARGS=--record``), because the spares moved cell area, wire
+length and the chain's setup slack beyond the 2% of the old record.
+
+======================================  ======================  ======================
+Figure of the top                       1.1                     1.2
+======================================  ======================  ======================
+setup slack, worst                      +0.183 ns (func slow)   +0.265 ns (func slow)
+hold slack, worst                       +0.008 ns (shift fast)  +0.015 ns (shift fast)
+static IR drop, VDD                     0.322%                  0.318%
+power, typical                          284.2 mW                287.7 mW
+placed cells, spares included           21,827                  22,744
+spares and ties                         --                      813 (3.71%)
+lines and branches covered              99.3% and 99.0%         99.7% and 99.4%
+mutants, all and control                96.7% and 95.0%         96.7% and 95.0%
+======================================  ======================  ======================
+
+The chain's worst setup is +0.100 ns (+0.259 in 1.0 and 1.1), on the
+readout's sum of the four banks, and its worst hold +0.060 ns.
+``runs/base_1_2.rst`` lists every figure of both levels against 1.1's, with
+the reason for each move over 10 ps.
+
+Own checks of 1.2
+~~~~~~~~~~~~~~~~~
+
+=========================  ======  =================================================
+Check                      Result  Figures
+=========================  ======  =================================================
+``flat-timing``            PASS    setup +0.100 ns, hold +0.030 ns (func and shift
+                                   fast), ``pclk`` skew 0.146 ns at slow
+``trunk-report``           PASS    ``clk_smp`` insertion 3.504 to 4.016 ns at slow,
+                                   skew 0.512 and 0.322 ns, 89.9% gated
+``clock-slew``             PASS    every clock pin within 0.5 ns (worst 0.458 ns)
+``scan-shift``             PASS    all ten chains shift end to end; 201 spare flops
+                                   on no chain
+``four-state``             PASS    no control output unknown after reset
+``topmetal2``              PASS    no TopMetal2 shape
+``utilization``            PASS    busiest band cut 413 nets (59.6%)
+``extra-drc``              --      not run on the trial build
+``spare-check``            PASS    chain 2.36%, top 3.71% with ties; reach 148.3 /
+                                   146.0 um and 169.1 / 165.3 um; its self-test
+                                   fails as it must
+=========================  ======  =================================================
+
+Open items of 1.2
+~~~~~~~~~~~~~~~~~
+
+- ``top_extra_rules`` stays open as for 1.0 and 1.1: the top's sign-off reads
+  the main DRC rules, and ``make extra-drc`` runs the extra rules in windows.
+- The top's worst hold is +0.015 ns (shift, fast, ``scan_in[8]`` to
+  ``agc0_gain[5]_reg``). The flow repairs hold to 0.05 ns on its own
+  extraction, and its ECO stage left +0.039 ns there.
+- The 1.0 bench weaknesses stand, and other seeds' draws left survivors
+  outside the changed modules.
+- Review findings B1, B3, B8, B9, B10 and B15 of the spare plan are not done.
+- The block Liberty's ``max_clock_tree_path`` for ``clk_smp`` changed from
+  1.847 to 3.712 ns (rise, slow) without a known reason.
+
+Hand-off views of 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` wrote the 1.2 views, and all 20 hand-off checks passed, the
+trunk report among them. The block LEF and the pin orders are equal to
+release 1.1's. The standalone constraints differ only in their clock arrival
+lines and the reference registers that they name. ``doc/integration.rst``
+lists what changed for the chip team.
+
+Releases by commit
+~~~~~~~~~~~~~~~~~~
+
+A fresh checkout holds no tags, so each release is found by its commit. Each
+builds from its own commit with ``make signoff``; the gain freeze ECO of 1.1
+builds only at 1.1's commit, whose Makefile includes it.
+
+=========  ===========  ===========================================
+Release    Tag          Commit
+=========  ===========  ===========================================
+1.2        ``v1.2``     ``4c1a88f`` (design and flow)
+1.1        ``v1.1``     ``52a91ca`` (design, flow and ECO of ``e2d4e7e``)
+1.0        ``v1.0``     ``9c16a12`` (design and flow of ``98f2615``)
+=========  ===========  ===========================================
+
 Release 1.1
 -----------
 

@@ -44,6 +44,10 @@ top 1.1, ECO T1, random-value cuts     GDS              -0.773    --        --  
 top 1.1, ECO T3, kept decision nets    GDS              -0.128    --        --       0           --     5,299,549 (die)  ``eco_gain_freeze.rst``
 top 1.1, ECO T5, critical nets kept    GDS              +0.110    0.00      +0.012   0           0      5,299,549 (die)  ``eco_gain_freeze.rst``
 top 1.1, ECO T8, release candidate     GDS              +0.183    0.00      +0.008   0           0      5,299,549 (die)  ``eco_gain_freeze.rst``
+base 1.2, T6, chain                    GDS              +0.269    0.00      +0.060   0           0      --               ``base_1_2.rst``
+base 1.2, T6, top                      GDS              +0.116    0.00      +0.031   0           0      5,299,549 (die)  ``base_1_2.rst``
+base 1.2, T7 to T9, chain              GDS              +0.100    0.00      +0.060   0           0      --               ``base_1_2.rst``
+base 1.2, T9, top                      GDS              +0.265    0.00      +0.015   0           0      5,299,549 (die)  ``base_1_2.rst``
 =====================================  ===============  ========  ========  =======  ==========  =====  ===============  ==========================
 
 The top's placement reads the chain's views, which were written from the

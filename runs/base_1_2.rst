@@ -7,6 +7,50 @@ release 1.1 signed off), and both levels carry spare clusters for later
 metal-only changes (``doc/plan.rst``, Spare cells). The outline is release
 1.0's: 5,135.52 x 1,031.94 um at the top and 921,839 um2 for the chain.
 
+Bench
+-----
+
+The gain freeze patch of release 1.1 was applied to ``rtl/``, ``model/``,
+``tb/`` and ``design.json`` unchanged, and ``rtl/`` was compared line by line
+with 52a91ca's RTL under that patch (no difference). The freeze run gained
+the G15 case (``freeze_config``): a digital gain change and a window
+exponent change while frozen, once running and once idle, with the first
+result after the release, its edge and its code checked against the model's
+cases (``tests/cases/gain_freeze_config_cases.hex``). It showed that the
+bench's decision checker clamped the code at every result, not only at a
+step as the interface says; the checker was corrected. Hand-made RTL faults
+in scratch copies (either clamp branch removed, the window exponent latched at
+window open, windows spoiled while frozen) were each caught by ``freeze``.
+
+The freeze run passed only at the default phase between ``pclk`` and
+``clk_smp``: at 49 of 80 phases from 0 to 19.75 ns it failed its own
+coverage checks or looked for the first result after the release too late,
+as release 1.1's bench did. The RTL gave the specified edges at every phase
+tried. The bench now places its clips from the ``pclk`` edge of the write and
+watches for the result from the release edge, and passes at all 80 phases
+and at seeds 2 to 6 on 8 phases each.
+
+==========================  ============  ============  ===============  ===============
+Run                         Lines         Branches      Mutants, all     Mutants, control
+==========================  ============  ============  ===============  ===============
+top, default draw           99.7%         99.4%         29 of 30         19 of 20
+chain, default draw         100%          98.3%         30 of 30         20 of 20
+top, seed 2                 --            --            27 of 30         18 of 20
+==========================  ============  ============  ===============  ===============
+
+The changed modules (``afton_gain_decision``, ``afton_register_block``,
+``afton_agc``) held 10 mutants of the default draw, 10 of seed 2 and 16 of
+seed 3. All were caught except one of seed 2 (chain 3's request dropped from
+the reference gate enable, ``afton_agc.sv`` line 309), which now fails
+``gating``, where each chain also runs alone. Seed 3's mutant 100 was proved
+to change no output. Survivors outside the changed modules were not answered
+in this release: seed 2's 11 (rotator), 16 (access port ``withdrawn``), 24
+(``pclk`` mux scan input), 91 (chain power ``window_sum``) and 105
+(histogram ``read & ~clear``), and seed 3's 15 (a chain 2 gain bit), 26
+(``pclk`` mux scan input) and 112 (band ``reset_n``). The five bench
+weaknesses of release 1.0 are not caught by any new test and stay listed in
+the README.
+
 Trials
 ------
 
@@ -70,3 +114,296 @@ the trunk's fixed buffers left out. The nearest other sink of every spare
 flop is then its own buffer, at most 40 um away. A first version also took
 trunk buffers as parents and moved the tap skew at the gates from 0.012 to
 0.054 ns at slow.
+
+T9, early spare flops. The hand-off's trunk report then failed: ``clk_smp``
+skew 1.969 ns at slow, set by ``spare_band_18_sdfrbpq_1_0`` at 2.026 ns,
+whose leaf buffer was a sibling of ``reference_delay_11``, a buffer inside the
+reference group's delay chain; ``pclk`` skew was 0.541 ns for the same reason.
+Delay-chain buffers are now left out, and a leaf buffer can be a sibling only
+where its registers lie within 0.1 ns of their clock's median arrival.
+
+Spares
+------
+
+``make spare-check`` on the final databases of the build below. "Own cells"
+are each level's standard cells less fillers, blocks and spares (functional
+ties, repair and clock buffers and antenna diodes included). The tie-high of
+each mix counts as a spare, the tie-lows that hold the inputs as ties.
+Leakage is the timer's per-instance power at typical with the tied inputs'
+states.
+
+=============================  ==========================  =================================
+Figure                         ``afton_chain``             ``afton_agc``
+=============================  ==========================  =================================
+clusters                       37 (canceller 27, gain 1,   59 (band 34, center 15,
+                               histogram 2, readout 7)     strip 8, west 1, read-back 1)
+spares                         562                         633
+ties                           155                         180
+spare flops                    37                          53
+own cells                      30,392                      21,931
+share, spares alone            1.85%                       2.89%
+share, spares and ties         2.36%                       3.71%
+reach to a spare NAND2         148.3 um                    169.1 um
+reach to a spare flop          146.0 um                    165.3 um
+area, spares and ties          8,502.3 um2                 9,879.4 um2
+leakage at typical             93.07 nW                    111.13 nW
+result                         PASS                        PASS
+=============================  ==========================  =================================
+
+The spares add 3,681 cells to the block (717 in each chain and 813 at the
+top), 43,889 um2 of cell area and 0.48 uW of leakage at typical, against
+287.7 mW of total power. The mission's cell figure is a synthesis count, in
+which spares have no part: 107,729 (four chains of 23,445 and a top of
+13,949), and 111,410 with the spares. The placed count, with every buffer,
+tie and spare, is 147,180 (31,109 in each chain and 22,744 at the top), and
+143,499 without the spares. ``make spare-check-selftest`` floated
+``spare_canceller_00_nand2_1_0/B`` and removed cluster ``readout_01`` (21
+cells) from the chain's database, and the check failed, naming both.
+
+Before and after
+----------------
+
+Release 1.1's figures are those of its clean-checkout build (``e2d4e7e``),
+whose chain is release 1.0's; 1.2's are the sign-off runs of the build above.
+``runs/compare_figures.py`` wrote both tables from the two runs'
+``report.json`` (bench timing lines left out). "over 10 ps" marks a time that
+moved by more.
+
+Top
+~~~
+
+===============================================  =========  =========  ==========
+Figure                                           1.1        1.2        over 10 ps
+===============================================  =========  =========  ==========
+bench_chain_msps                                 546        546
+bench_lms_loop_cycles                            5          5
+bench_agc_loop_cycles                            8          8
+lines_percent                                    99.265     99.685
+branches_percent                                 99.004     99.402
+mutants_percent                                  96.667     96.667
+control_mutants_percent                          95         95
+synth_cells                                      13,949     13,949
+logic_cells                                      13,947     13,947
+registers                                        1,530      1,530
+crossings                                        82         82
+die_area_um2                                     5.3e+06    5.3e+06
+die_width_um                                     5136       5136
+die_height_um                                    1032       1032
+core_area_um2                                    5.251e+06  5.251e+06
+core_width_um                                    5126       5126
+core_height_um                                   1024       1024
+placed_cells                                     21,827     22,744
+cell_area_um2                                    3.446e+05  3.558e+05
+macro_area_um2                                   3.829e+06  3.829e+06
+utilisation_pct                                  79.484     79.698
+router_violations                                0          0
+wire_length_um                                   2.112e+06  2.143e+06
+vias                                             161,197    163,934
+wire_length_Metal1_um                            0          0
+wire_length_Metal2_um                            2.898e+05  3.004e+05
+wire_length_Metal3_um                            7.813e+05  7.741e+05
+wire_length_Metal4_um                            3.009e+05  3.044e+05
+wire_length_Metal5_um                            7.26e+05   7.523e+05
+wire_length_TopMetal1_um                         1.425e+04  1.14e+04
+wire_length_TopMetal2_um                         0          0
+power_mw                                         284.173    287.674
+internal_power_mw                                28.836     29.286
+switching_power_mw                               11.164     11.430
+leakage_power_mw                                 0.006      0.006
+clock_power_mw                                   9.120      9.235
+sequential_power_mw                              9.475      9.801
+combinational_power_mw                           10.997     11.268
+macro_power_mw                                   254.581    257.371
+pad_power_mw                                     0          0
+workload_energy_nj                               1.255e+04  1.271e+04
+ir_drop_pct                                      0.322      0.318
+ir_drop_mv                                       3.867      3.818
+drc_violations                                   0          0
+wire_capacitance_slow_1p08V_125C_pf              415.811    417.505
+wire_capacitance_typ_1p20V_25C_pf                371.259    372.773
+wire_capacitance_fast_1p32V_m40C_pf              326.708    328.040
+setup_slack_func_slow_1p08V_125C_ns              0.183      0.265      yes
+hold_slack_func_slow_1p08V_125C_ns               0.195      0.213      yes
+setup_slack_func_typ_1p20V_25C_ns                2.819      2.842      yes
+hold_slack_func_typ_1p20V_25C_ns                 0.116      0.107
+setup_slack_func_fast_1p32V_m40C_ns              2.992      3.006      yes
+hold_slack_func_fast_1p32V_m40C_ns               0.060      0.030      yes
+setup_slack_shift_slow_1p08V_125C_ns             6.673      6.683      yes
+hold_slack_shift_slow_1p08V_125C_ns              0.078      0.140      yes
+setup_slack_shift_typ_1p20V_25C_ns               6.926      6.931
+hold_slack_shift_typ_1p20V_25C_ns                0.056      0.065
+setup_slack_shift_fast_1p32V_m40C_ns             7.063      7.066
+hold_slack_shift_fast_1p32V_m40C_ns              0.008      0.015
+period_ns                                        7.326      7.326
+period_clk_smp_ns                                7.326      7.326
+period_pclk_ns                                   20         20
+period_scan_clk_ns                               40         40
+setup_slack_ns                                   0.183      0.265      yes
+hold_slack_ns                                    0.008      0.015
+clock_arrival_clk_smp_func_slow_1p08V_125C_ns    3.464      3.513      yes
+clock_arrival_pclk_func_slow_1p08V_125C_ns       5.069      5.070
+clock_arrival_clk_smp_func_typ_1p20V_25C_ns      2.167      2.196      yes
+clock_arrival_pclk_func_typ_1p20V_25C_ns         3.121      3.121
+clock_arrival_clk_smp_func_fast_1p32V_m40C_ns    1.466      1.485      yes
+clock_arrival_pclk_func_fast_1p32V_m40C_ns       2.082      2.081
+clock_arrival_scan_clk_shift_slow_1p08V_125C_ns  5.089      5.222      yes
+clock_arrival_scan_clk_shift_typ_1p20V_25C_ns    3.154      3.232      yes
+clock_arrival_scan_clk_shift_fast_1p32V_m40C_ns  2.106      2.154      yes
+clock_latency_ns                                 5.089      5.222      yes
+clock_skew_ns                                    0.548      0.393      yes
+port_skew_ns                                     0.391      0.292      yes
+clock_slew_ps                                    111.745    100.706
+timed_endpoints                                  9,973      9,973
+exceptions                                       17         17
+excepted_endpoints                               174        174
+max_delays_ns                                    7.300      7.300
+all_levels_cells                                 107,651    107,651
+die_aspect_ratio                                 4.977      4.977
+cells_added                                      176        --
+cells_removed                                    147        --
+cells_resized                                    0          --
+cells_moved                                      0          --
+nets_rerouted                                    646        --
+===============================================  =========  =========  ==========
+
+
+Chain
+~~~~~
+
+====================================================  =========  =========  ==========
+Figure                                                1.0/1.1    1.2        over 10 ps
+====================================================  =========  =========  ==========
+bench_chain_msps                                      546        546
+bench_lms_loop_cycles                                 5          5
+bench_agc_loop_cycles                                 8          8
+lines_percent                                         100        100
+branches_percent                                      98.276     98.276
+mutants_percent                                       100        100
+control_mutants_percent                               100        100
+synth_cells                                           23,445     23,445
+logic_cells                                           23,426     23,426
+registers                                             1,799      1,799
+crossings                                             0          0
+die_area_um2                                          9.218e+05  9.218e+05
+die_width_um                                          1094       1094
+die_height_um                                         842.940    842.940
+core_area_um2                                         9.054e+05  9.054e+05
+core_width_um                                         1084       1084
+core_height_um                                        835.380    835.380
+placed_cells                                          30,344     31,109
+cell_area_um2                                         4.268e+05  4.363e+05
+macro_area_um2                                        2.301e+05  2.301e+05
+utilisation_pct                                       72.555     73.600
+wire_length_um                                        1.291e+06  1.315e+06
+vias                                                  202,016    206,253
+wire_length_Metal1_um                                 0          0
+wire_length_Metal2_um                                 3.142e+05  3.184e+05
+wire_length_Metal3_um                                 4.338e+05  4.415e+05
+wire_length_Metal4_um                                 3.297e+05  3.345e+05
+wire_length_Metal5_um                                 2.132e+05  2.203e+05
+wire_length_TopMetal1_um                              0          0
+wire_length_TopMetal2_um                              0          0
+router_violations                                     0          0
+power_mw                                              61.042     61.738
+internal_power_mw                                     44.484     44.977
+switching_power_mw                                    16.552     16.754
+leakage_power_mw                                      0.006      0.006
+clock_power_mw                                        8.973      9.401
+sequential_power_mw                                   15.504     15.718
+combinational_power_mw                                18.633     18.687
+macro_power_mw                                        17.932     17.932
+pad_power_mw                                          0          0
+workload_energy_nj                                    2696       2727
+ir_drop_pct                                           0.077      0.101
+ir_drop_mv                                            0.930      1.207
+drc_violations                                        0          0
+wire_capacitance_slow_1p08V_125C_pf                   240.560    246.209
+wire_capacitance_typ_1p20V_25C_pf                     214.786    219.830
+wire_capacitance_fast_1p32V_m40C_pf                   189.011    193.450
+setup_slack_func_slow_1p08V_125C_ns                   0.259      0.100      yes
+hold_slack_func_slow_1p08V_125C_ns                    0.102      0.120      yes
+setup_slack_func_typ_1p20V_25C_ns                     1.739      1.669      yes
+hold_slack_func_typ_1p20V_25C_ns                      0.087      0.124      yes
+setup_slack_func_fast_1p32V_m40C_ns                   2.037      1.999      yes
+hold_slack_func_fast_1p32V_m40C_ns                    0.057      0.060
+setup_slack_shift_slow_1p08V_125C_ns                  20.764     20.551     yes
+hold_slack_shift_slow_1p08V_125C_ns                   0.102      0.120      yes
+setup_slack_shift_typ_1p20V_25C_ns                    22.340     22.276     yes
+hold_slack_shift_typ_1p20V_25C_ns                     0.087      0.124      yes
+setup_slack_shift_fast_1p32V_m40C_ns                  23.258     23.245     yes
+hold_slack_shift_fast_1p32V_m40C_ns                   0.057      0.060
+period_ns                                             7.326      7.326
+period_clk_canceller_ns                               7.326      7.326
+period_clk_histogram_ns                               7.326      7.326
+setup_slack_ns                                        0.259      0.100      yes
+hold_slack_ns                                         0.057      0.060
+clock_arrival_clk_canceller_func_slow_1p08V_125C_ns   1.559      1.528      yes
+clock_arrival_clk_histogram_func_slow_1p08V_125C_ns   1.720      1.752      yes
+clock_arrival_clk_canceller_func_typ_1p20V_25C_ns     0.968      0.951      yes
+clock_arrival_clk_histogram_func_typ_1p20V_25C_ns     1.072      1.094      yes
+clock_arrival_clk_canceller_func_fast_1p32V_m40C_ns   0.643      0.633      yes
+clock_arrival_clk_histogram_func_fast_1p32V_m40C_ns   0.716      0.734      yes
+clock_arrival_clk_canceller_shift_slow_1p08V_125C_ns  1.559      1.528      yes
+clock_arrival_clk_histogram_shift_slow_1p08V_125C_ns  1.720      1.752      yes
+clock_arrival_clk_canceller_shift_typ_1p20V_25C_ns    0.968      0.951      yes
+clock_arrival_clk_histogram_shift_typ_1p20V_25C_ns    1.072      1.094      yes
+clock_arrival_clk_canceller_shift_fast_1p32V_m40C_ns  0.643      0.633      yes
+clock_arrival_clk_histogram_shift_fast_1p32V_m40C_ns  0.716      0.734      yes
+clock_latency_ns                                      1.720      1.752      yes
+clock_skew_ns                                         0.346      0.394      yes
+port_skew_ns                                          0.198      0.199
+clock_slew_ps                                         53.937     65.754
+timed_endpoints                                       9,490      9,490
+exceptions                                            1          1
+excepted_endpoints                                    0          0
+all_levels_cells                                      23,426     23,426
+====================================================  =========  =========  ==========
+
+
+Reasons for the moves over 10 ps:
+
+- Top setup at slow, +0.183 to +0.265 ns. In 1.1 the worst path was the
+  released ``access_address[12]`` decode, slowed by the freeze's new loads
+  that the ECO hung on existing nets. Synthesized and placed with the
+  freeze, that decode has +0.50 ns in 1.2 (``access_address[11]`` to
+  ``table_data_low[13]``, timed on the hand-off's slow SPEF), and the worst
+  path is a rotator sum of the reference bank (``cosine[2]`` to
+  ``sum_i[14]``).
+- Top hold. The worst is still in shift at fast, now +0.015 ns from
+  ``scan_in[8]`` to ``agc0_gain[5]_reg``, the first flop of chain 8, against
+  +0.008 ns (1.1) and +0.017 ns (1.0) on ``scan_en`` to ``request_reg/SCE``.
+  The flow repairs hold to 0.05 ns at its own extraction (``hold_margin`` in
+  ``flow/afton_agc.tcl``, at the clock tree and ECO stages, and 0.1 ns at
+  global route, where the first full pass read hold 0.07 ns worse than
+  sign-off), with ``scan_en`` free so that shift paths are repaired. After its repair the
+  ECO stage read +0.039 ns of hold at fast on its own extraction, short of
+  its 0.05 ns margin; why the repair stopped there was not looked into. Sign-off reads input paths
+  lower, because its input budget counts from the register nearest the mean
+  ``scan_clk`` arrival on its own parasitics. The func hold at fast, +0.030 ns (from +0.060), is a reference bank rotator to
+  the register block's table data capture.
+- Top clock arrivals, +19 to +133 ps. Every spare flop is a sink, and the
+  top's hang on leaf buffers added after the tree was balanced, so the mean
+  register arrival that the figures take moved, most in shift, where
+  ``scan_clk`` reaches every spare through the band's repeaters. The port
+  budgets count from those arrivals, so the ports' slack moved with them;
+  ``port_skew_ns`` fell from 0.391 to 0.292 ns and ``clock_skew_ns`` from
+  0.548 to 0.393 ns.
+- Chain setup at slow, +0.259 to +0.100 ns. The worst path is the readout's
+  sum of the four banks, ``read_count[2]`` of bank 0 to
+  ``sum_register[17]``, across two long wires (161 and 188 fF). Seven readout
+  clusters stand among the banks' read registers and the sum register. The
+  first full build, with the clusters placed after global placement (T6),
+  read +0.269 ns. The shift setup and the typical and fast figures moved
+  with it.
+- Chain hold, +0.102 to +0.120 ns at slow and +0.087 to +0.124 ns at typical,
+  with the placement; the fast figure is within 3 ps of 1.0's.
+- Chain clock arrivals, -31 to +32 ps, and skew 0.346 to 0.394 ns: the 37
+  spare flops are sinks of the chain's trees.
+
+Power rose 3.5 mW at the top (287.7 mW). 2.8 mW of it is the four chains'
+(0.70 mW each, 0.43 mW of which is clock power, with 37 spare flops on each
+chain's trees), and 0.7 mW the top's own cells. IR drop rose from 0.077% to
+0.101% in the chain and fell from 0.322% to 0.318% at the top, well within
+the 1.5% of each level.
+Cell area rose 11,352 um2 at the top and 9,451 um2 in each chain, of which
+the spares and their ties are 9,879 and 8,502 um2.
