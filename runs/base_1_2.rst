@@ -150,6 +150,18 @@ leakage at typical             93.07 nW                    111.13 nW
 result                         PASS                        PASS
 =============================  ==========================  =================================
 
+Beside release 1.1's figures (sign-off's ``cell_area_um2`` and
+``leakage_power_mw`` at typical):
+
+=========================  ============  ============  ====================
+Figure                     1.1           1.2           spares and ties, 1.2
+=========================  ============  ============  ====================
+chain cell area            426,847 um2   436,302 um2   8,502 um2
+chain leakage              6.19 uW       6.31 uW       0.093 uW
+top cell area              344,580 um2   355,798 um2   9,879 um2
+top leakage                6.09 uW       6.23 uW       0.111 uW
+=========================  ============  ============  ====================
+
 The spares add 3,681 cells to the block (717 in each chain and 813 at the
 top), 43,889 um2 of cell area and 0.48 uW of leakage at typical, against
 287.7 mW of total power. The mission's cell figure is a synthesis count, in
