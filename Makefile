@@ -209,6 +209,8 @@ $(call step,build-chain): STEP_COMMAND = $(MAKE) --no-print-directory gds-chain 
 $(call step,signoff-chain): STEP_COMMAND = $(SIGNOFF_CHAIN_RUN)
 $(call step,build-agc): STEP_COMMAND = $(MAKE) --no-print-directory gds-agc
 $(call step,signoff-agc): STEP_COMMAND = $(SIGNOFF_AGC_RUN)
+# A step without a command of its own would take the one of the step that needs it, as a target-specific variable.
+$(call step,handoff): STEP_COMMAND = $(MAKE) --no-print-directory handoff
 $(call step,signoff-chain) $(call step,build-agc): $(call step,build-chain)
 # The top's sign-off compares the committed hand-off views with the ones just built, so the hand-off comes first.
 $(call step,handoff): $(call step,build-agc)
