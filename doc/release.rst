@@ -15,20 +15,30 @@ cells), and the text views that the chip team integrates are committed in
 Sign-off of 1.2
 ~~~~~~~~~~~~~~~
 
-The figures below are those of the trial build of ``4c1a88f``'s design and
-flow (``runs/base_1_2.rst``), whose views are the committed ones. A
-clean-checkout ``make signoff`` of ``4c1a88f`` was running when this was
-written.
+One ``make signoff SIGNOFF_ARGS=--record`` of ``4c1a88f`` from a clean
+checkout, into an empty build folder with an empty ``HOME`` at ``THREADS=6``,
+built both levels in 99 minutes, and 17 of its 19 steps passed. Its hand-off
+step, which the top's sign-off step needs, took that step's command as a
+target-specific variable and ran the top's sign-off instead of ``make
+handoff``, so the top's ``rebuilt`` found no built views and both steps
+failed. On the same build, ``make handoff`` then passed (20 of 20, the 15
+committed views byte-identical to the built ones) and ``signoff run
+signoff/afton_agc.toml --record`` gave SIGNOFF PASS. ``82f587d`` gives the
+step its own command; a clean-checkout ``make signoff`` of it was not run.
+The layouts are byte-identical to the trial build's (``runs/base_1_2.rst``).
+The commits after ``4c1a88f`` change only the Makefile's step, the records,
+the documents and ``runs/signoff.csv``, which those runs wrote.
 
 ==============  ====================  ==============
 Level           ``make signoff``      Checks passed
 ==============  ====================  ==============
-afton_chain     SIGNOFF PASS          30
-afton_agc       SIGNOFF PASS          32
+afton_chain     SIGNOFF PASS          29
+afton_agc       SIGNOFF PASS          31
 ==============  ====================  ==============
 
 The top's count includes ``rebuilt`` (the 15 committed views) and
-``levels`` (the chain's run). ``runs/signoff.csv`` was written anew by that
+``levels`` (the chain's run); ``record`` has nothing to judge in a run that
+renews the record. ``runs/signoff.csv`` was written anew by that
 run (``SIGNOFF_ARGS=--record``), because the spares moved cell area, wire
 length and the chain's setup slack beyond the 2% of the old record.
 
@@ -66,7 +76,8 @@ Check                      Result  Figures
 ``four-state``             PASS    no control output unknown after reset
 ``topmetal2``              PASS    no TopMetal2 shape
 ``utilization``            PASS    busiest band cut 413 nets (59.6%)
-``extra-drc``              --      not run on the trial build
+``extra-drc``              PASS    6 windows, 272 rules, no marker, 46 to 54
+                                   minutes a window (clean-checkout run)
 ``spare-check``            PASS    chain 2.36%, top 3.71% with ties; reach 148.3 /
                                    146.0 um and 169.1 / 165.3 um; its self-test
                                    fails as it must
@@ -74,6 +85,9 @@ Check                      Result  Figures
 
 Open items of 1.2
 ~~~~~~~~~~~~~~~~~
+
+- One clean-checkout ``make signoff`` with the fixed hand-off step
+  (``82f587d``) has not been run.
 
 - ``top_extra_rules`` stays open as for 1.0 and 1.1: the top's sign-off reads
   the main DRC rules, and ``make extra-drc`` runs the extra rules in windows.

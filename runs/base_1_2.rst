@@ -419,3 +419,51 @@ chain's trees), and 0.7 mW the top's own cells. IR drop rose from 0.077% to
 the 1.5% of each level.
 Cell area rose 11,352 um2 at the top and 9,451 um2 in each chain, of which
 the spares and their ties are 9,879 and 8,502 um2.
+
+Clean-checkout run
+------------------
+
+``4c1a88f`` was cloned into an empty folder, ``build/`` linked to a new
+empty folder under ``/var/cache``, and ``make signoff SIGNOFF_ARGS=--record``
+run with an empty ``HOME`` at ``THREADS=6``. Both levels' GDS and the chain's
+views came out byte-identical to the trial build's, as did the 15 text views,
+so the figures above are this run's too, and ``runs/signoff.csv`` is the one
+it wrote.
+
+=========================  ======  =====  ==============================================================
+Step                       Result  Min    Last verdict line
+=========================  ======  =====  ==============================================================
+``build-chain``            PASS    18
+``signoff-chain``          PASS    11     SIGNOFF PASS afton_chain: 29 passed
+``build-agc``              PASS    26
+``topmetal2``              PASS    0
+``utilization``            PASS    0      utilization: PASS
+``spare-check``            PASS    0      spare-check: PASS
+``spare-check-selftest``   PASS    0      spare-check-selftest: PASS
+``handoff``                FAIL    9      SIGNOFF FAIL afton_agc (not signed off): 30 passed
+``signoff-agc``            FAIL    9      SIGNOFF FAIL afton_agc (not signed off): 30 passed
+``trunk-report``           PASS    1      trunk-report: PASS
+``flat-timing``            PASS    1      flat-timing: PASS
+``clock-slew``             PASS    1      clock-slew: PASS
+``four-state``             PASS    0      four-state: PASS
+``flat-timing-selftest``   PASS    0      flat-timing-selftest: PASS
+``clock-slew-selftest``    PASS    0      clock-slew-selftest: PASS
+``scan-shift-selftest``    PASS    0      scan-shift: FAIL (4 scan flops are on no chain, first u_chain0
+``trunk-report-selftest``  PASS    1      trunk-report-selftest: PASS
+``scan-shift``             PASS    8      scan-shift: PASS
+``extra-drc``              PASS    53     extra_drc: PASS (6 windows, 272 rules, no markers)
+=========================  ======  =====  ==============================================================
+
+The run took 99 minutes and its last line read ``17 passed, 2 failed``.
+
+The ``handoff`` step failed because it ran the wrong command. It is a
+prerequisite of ``signoff-agc`` and had no command of its own, so it took
+``signoff-agc``'s command as a target-specific variable and ran the top's
+sign-off before any view was built. That run, and the ``signoff-agc`` step
+after it, failed only ``rebuilt`` ("differs from", with no built views) and
+passed the other 30 checks. On the same build, ``make handoff`` then passed
+20 of 20 checks, and every committed view equalled the built one byte for
+byte. ``signoff run signoff/afton_agc.toml -j 6 --record`` then gave
+SIGNOFF PASS (31 checks, ``rebuilt`` 15 of 15). ``82f587d`` gives the step
+its own command; one ``make signoff`` of that commit from a clean checkout
+was not run.
