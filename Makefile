@@ -71,7 +71,7 @@ grt-chain: cts-chain
 	$(call stage,$(CHAIN),,grt,openroad,flow/grt.tcl,$(CHAIN_COMMON) build/$(CHAIN)/cts.stamp)
 
 route-chain: grt-chain
-	$(call stage,$(CHAIN),,route,openroad,flow/route.tcl,$(CHAIN_COMMON) build/$(CHAIN)/grt.stamp)
+	$(call stage,$(CHAIN),,route,openroad,flow/route.tcl,$(CHAIN_COMMON) flow/antenna_margin.tcl build/$(CHAIN)/grt.stamp)
 
 final-chain: eco-chain
 	$(call stage,$(CHAIN),,final,openroad,flow/final.tcl,$(CHAIN_COMMON) build/$(CHAIN)/eco.stamp)
@@ -84,7 +84,7 @@ gds-chain: final-chain
 # The chain's timing views are written one corner a session, because with both corners loaded the fast view takes the
 # slow corner's clock-to-output and hides hold misses at the top.
 abstract-chain: final-chain
-	$(call stage,$(CHAIN),,abstract,openroad,flow/abstract.tcl,$(CHAIN_COMMON) flow/abstract_lef.tcl build/$(CHAIN)/final.stamp)
+	$(call stage,$(CHAIN),,abstract,openroad,flow/abstract.tcl,$(CHAIN_COMMON) flow/abstract_lef.tcl flow/pin_antenna.py build/$(CHAIN)/final.stamp)
 	CORNER=slow $(call stage,$(CHAIN),,view_slow,openroad,flow/timing_view.tcl,$(CHAIN_COMMON) flow/port_drivers.tcl build/$(CHAIN)/final.stamp)
 	CORNER=fast $(call stage,$(CHAIN),,view_fast,openroad,flow/timing_view.tcl,$(CHAIN_COMMON) flow/port_drivers.tcl build/$(CHAIN)/final.stamp)
 	CORNER=typ $(call stage,$(CHAIN),,view_typ,openroad,flow/timing_view.tcl,$(CHAIN_COMMON) flow/port_drivers.tcl build/$(CHAIN)/final.stamp)
@@ -123,7 +123,7 @@ grt-agc: cts-agc
 	$(call stage,$(TOP),,grt,openroad,flow/grt.tcl,$(TOP_COMMON) build/$(TOP)/cts.stamp)
 
 route-agc: grt-agc
-	$(call stage,$(TOP),,route,openroad,flow/route.tcl,$(TOP_COMMON) build/$(TOP)/grt.stamp)
+	$(call stage,$(TOP),,route,openroad,flow/route.tcl,$(TOP_COMMON) flow/antenna_margin.tcl build/$(TOP)/grt.stamp)
 
 final-agc: eco-agc
 	$(call stage,$(TOP),,final,openroad,flow/final.tcl,$(TOP_COMMON) build/$(TOP)/eco.stamp)
@@ -184,9 +184,9 @@ check-floorplan-selftest:
 SIGNOFF_OUT := build/signoff
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-OWN_CHECKS := flat-timing trunk-report clock-slew scan-shift four-state topmetal2 utilization extra-drc
+OWN_CHECKS := flat-timing trunk-report clock-slew scan-shift four-state topmetal2 utilization extra-drc antenna
 LAYOUT_SELFTESTS := flat-timing-selftest trunk-report-selftest clock-slew-selftest scan-shift-selftest
-CHECK_SELFTESTS := four-state-selftest topmetal2-selftest utilization-selftest extra-drc-selftest
+CHECK_SELFTESTS := four-state-selftest topmetal2-selftest utilization-selftest extra-drc-selftest antenna-selftest
 SIGNOFF_CHAIN_RUN = signoff run signoff/$(CHAIN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(CHAIN)
 SIGNOFF_AGC_RUN = signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP)
 
@@ -216,7 +216,7 @@ $(call step,signoff-chain) $(call step,build-agc): $(call step,build-chain)
 $(call step,handoff): $(call step,build-agc)
 $(call step,signoff-agc): $(call step,build-agc) $(call step,signoff-chain) $(call step,handoff)
 $(foreach check,spare-check spare-check-selftest,$(call step,$(check))): $(call step,build-agc)
-$(foreach check,topmetal2 utilization extra-drc,$(call step,$(check))): $(call step,build-agc)
+$(foreach check,topmetal2 utilization extra-drc antenna,$(call step,$(check))): $(call step,build-agc)
 $(foreach check,flat-timing trunk-report clock-slew scan-shift four-state $(LAYOUT_SELFTESTS),$(call step,$(check))): \
 	$(call step,signoff-agc)
 

@@ -9,8 +9,11 @@ TOPMETAL2_OUT ?= build/checks/topmetal2
 UTILIZATION_OUT ?= build/checks/utilization
 EXTRA_DRC_OUT ?= build/checks/extra_drc
 EXTRA_DRC_CASES := tests/cases/extra_drc_bad.gds tests/cases/extra_drc_edges.gds
+ANTENNA_GDS ?= build/afton_agc/final.gds build/afton_chain/final.gds
+ANTENNA_OUT ?= build/checks/antenna
+ANTENNA_CASES := tests/cases/antenna_early_diode.gds tests/cases/antenna_late_diode.gds
 
-.PHONY: topmetal2 topmetal2-selftest utilization utilization-selftest extra-drc extra-drc-selftest
+.PHONY: topmetal2 topmetal2-selftest utilization utilization-selftest extra-drc extra-drc-selftest antenna antenna-selftest
 
 # A run that ends without its verdict line (a crash, a killed tool) is a failure too.
 layout_verdict = status=$${PIPESTATUS[0]}; \
@@ -102,3 +105,44 @@ extra-drc-selftest: $(EXTRA_DRC_CASES)
 		then echo "extra_drc passed a cut report"; exit 1; fi
 	grep -F 'window 0: unreadable report' build/checks/extra_drc/selftest/cut_report.log
 	echo "extra_drc refused every bad layout, deck and report as expected"
+
+# ANTENNA
+# The kit's antenna rules with each layer's ratio counted only where a diode is joined through that layer and below
+# (checks/antenna.py). The top's layout holds the four chains, so it is read in their context; the chain is read
+# alone too.
+antenna:
+	mkdir -p $(ANTENNA_OUT)
+	$(LAYOUT_PYTHON) checks/antenna.py --out $(ANTENNA_OUT) $(ANTENNA_GDS) 2>&1 | tee $(ANTENNA_OUT)/antenna.log; \
+	$(call layout_verdict,antenna,$(ANTENNA_OUT)/antenna.log)
+
+$(ANTENNA_CASES) &: tests/cases/antenna_cases.py
+	$(LAYOUT_PYTHON) tests/cases/antenna_cases.py tests/cases
+
+# The late diode joins its gate's 40 um2 of Metal1 only through Metal2, which the kit's deck passes and this check
+# must not. The early diode joins on Metal1 and passes. A missing layout, a deck without the text that the check
+# changes, a run that times out and a klayout that cannot be found must fail.
+antenna_selftest = $(LAYOUT_PYTHON) checks/antenna.py --out build/checks/antenna/selftest/$(1) $(2) \
+	> build/checks/antenna/selftest/$(1).log 2>&1
+
+antenna-selftest: $(ANTENNA_CASES)
+	mkdir -p build/checks/antenna/selftest
+	if $(call antenna_selftest,late,tests/cases/antenna_late_diode.gds); then echo "antenna passed the late diode"; exit 1; fi
+	grep -E '^  gate at +1\.000 +0\.500 um  worst cumulative ratio +29[0-9]\.[0-9]  Ant\.b_Metal1 ' \
+		build/checks/antenna/selftest/late.log
+	grep -F 'antenna: FAIL (cases/antenna_late_diode.gds: 1 gates, worst ratio' build/checks/antenna/selftest/late.log
+	$(call antenna_selftest,early,tests/cases/antenna_early_diode.gds) || { echo "antenna failed the early diode"; exit 1; }
+	grep -F 'antenna: PASS (1 layouts, no gate over a limit)' build/checks/antenna/selftest/early.log
+	if $(call antenna_selftest,missing,build/checks/antenna/selftest/missing.gds); then \
+		echo "antenna passed a missing layout"; exit 1; fi
+	grep -F 'antenna: FAIL (selftest/missing.gds missing)' build/checks/antenna/selftest/missing.log
+	if $(call antenna_selftest,old_deck,--deck tests/cases/extra_drc_crash.drc tests/cases/antenna_late_diode.gds); then \
+		echo "antenna ran a deck that it cannot derive from"; exit 1; fi
+	grep -F "antenna: FAIL (cannot run: the kit's deck holds" build/checks/antenna/selftest/old_deck.log
+	if $(call antenna_selftest,slow,--timeout 0 tests/cases/antenna_late_diode.gds); then \
+		echo "antenna passed a run that timed out"; exit 1; fi
+	grep -F 'antenna: FAIL (cases/antenna_late_diode.gds: timed out after 0 s)' build/checks/antenna/selftest/slow.log
+	if $(call antenna_selftest,no_klayout,--klayout build/checks/antenna/selftest/no_klayout tests/cases/antenna_late_diode.gds); \
+		then echo "antenna passed without klayout"; exit 1; fi
+	grep -F 'antenna: FAIL (cannot run: build/checks/antenna/selftest/no_klayout not found)' \
+		build/checks/antenna/selftest/no_klayout.log
+	echo "antenna refused every bad layout and deck as expected"

@@ -71,7 +71,9 @@ Result in ``checks/``       Rule
                             gives it, in the file's order along that edge. VDD and VSS have
                             TopMetal1 shapes. Metal1 to TopMetal1 are obstructed, no TopMetal1
                             obstruction touches a supply strap, and nothing lies on TopVia2 or
-                            TopMetal2. An unknown LEF statement fails.
+                            TopMetal2. Every input pin gives a gate area (``ANTENNAGATEAREA``),
+                            except the two that reach no gate (``apb_paddr[1:0]``), which must
+                            give none. An unknown LEF statement fails.
 ``sdc_<d>_<m>_<c>.txt``     On the same database and SPEF, every port's setup and hold slack under
                             the standalone file is within 0.5 ps of its slack under the committed
                             file that sources ``/opt/signoff/sdc.tcl``.
@@ -87,7 +89,8 @@ Result in ``checks/``       Rule
 
 ``make handoff-selftest`` shows that the checks refuse bad inputs: an abstract
 with a pin on the wrong edge and out of order, a missing pin, a TopMetal2
-shape, no VSS, open layers and an unknown statement, and a slack dump that has
+shape, no VSS, open layers, an unknown statement, an input without a gate area
+and an unloaded input with one, and a slack dump that has
 drifted, lost a constraint, missed a budget and lost its end line
 (``tests/cases/handoff_*``).
 
@@ -129,6 +132,16 @@ Notes on the views
 - The SPEF files of one level come from a single extraction. The slow and
   fast files differ from the typical one only in their ``*C_UNIT`` line
   (1.12 and 0.88 PF), which a reader must honour.
+- Each input pin of the LEF that reaches a gate carries its antenna figures,
+  as the kit's SRAM views do: ``ANTENNAPARTIALMETALAREA`` for the block's own
+  metal on that pin's net, one line a layer, ``ANTENNAMODEL OXIDE1`` and
+  ``ANTENNAGATEAREA``, the sum of the gate areas behind the pin
+  (``flow/pin_antenna.py``). The chip's router must count the partial metal
+  into each cumulative ratio. OpenROAD's checker reads only the gate area of a
+  block's pin; a chip checked with it should lower each gate area by the
+  partial metal over 200, as this block's own flow does for its chains
+  (``runs/antenna.rst``). Outputs carry no diffusion area, so a checker
+  treats them as unprotected.
 - The supply pins of the LEF are every TopMetal1 shape of VDD and VSS, the
   top's straps in the band and the channels and the chains' own, so that
   TopVia2 can land anywhere along them. TopMetal1 is obstructed between the

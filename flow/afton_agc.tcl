@@ -61,6 +61,11 @@ set leaf_buffer_distance 100
 set hold_margin 0.05
 set max_data_slew 0.5                 ;# ns, repair only
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
-set antenna_margin 10
+# OpenROAD's antenna checker leaves out the metal inside a macro pin (ANTENNAPARTIALMETALAREA), 1.794 um2 of Metal2
+# on each data pin of the kit's SRAMs. With a margin of 10% the 1.2 top kept a table data net whose last Metal4 joins
+# its driver through Metal5 at 208 against the ratio of 200 in the kit's rule deck read layer by layer (runs/antenna.rst),
+# so the top's repair at global route keeps 20% clear.
+set antenna_margin 20
+set route_antenna_margin 10           ;# flow/route.tcl, after detailed routing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set route_iterations 64

@@ -7,7 +7,7 @@ EARLY_CHAIN_DIR := build/afton_chain_early
 early_view = CORNER=$(1) VIEW_DIR=$(EARLY_CHAIN_DIR) DESIGN=afton_chain BUILD_DIR=build/afton_chain \
 	SDC_FILE=constraints/afton_chain.func.sdc CHAIN_DIR=build/afton_chain \
 	flow/stage.sh afton_chain_early view_$(1) openroad flow/early_views.tcl -- \
-	flow/afton_chain.tcl flow/platform.tcl flow/abstract_lef.tcl flow/port_drivers.tcl build/afton_chain/place.stamp
+	flow/afton_chain.tcl flow/platform.tcl flow/abstract_lef.tcl flow/pin_antenna.py flow/port_drivers.tcl build/afton_chain/place.stamp
 
 early-views-chain: place-chain
 	$(call early_view,slow)

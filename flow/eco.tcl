@@ -346,6 +346,10 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   global_connect
   reroute
 }
+if {[info exists route_antenna_margin]} {
+  source $::env(FLOW_DIR)/antenna_margin.tcl
+  add_margin_diodes $route_antenna_margin $reports eco reroute
+}
 check_antennas -report_file $reports/eco_antennas.txt
 set violations [detailed_route_num_drvs]
 puts "detailed route after the ECO: $violations violations"

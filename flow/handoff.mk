@@ -21,6 +21,9 @@ HANDOFF_MODEL_TOLERANCE ?= 0.010
 # The asynchronous resets are bounded by set_max_delay -ignore_clock_latency, which the model turns into a setup arc
 # against the clock, so their slack is left out of the model's comparison.
 HANDOFF_MODEL_UNBOUND := rst_smp_n presetn
+# Inputs that reach no gate and so carry no antenna figures in the abstract: the register file ignores the byte
+# address bits (doc/interface.rst, apb_paddr[1:0]).
+HANDOFF_UNLOADED_INPUTS := apb_paddr[0] apb_paddr[1]
 # The standalone constraints write each clock arrival to 0.1 ps, so their port slack may move by that much.
 HANDOFF_SDC_TOLERANCE ?= 0.0005
 
@@ -86,12 +89,13 @@ endef
 $(foreach design,$(HANDOFF_DESIGNS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(design),$(corner)))))
 
 # ABSTRACT
-$(HANDOFF_DIR)/lef/$(HANDOFF_TOP).lef: $(HANDOFF_BUILD)/$(HANDOFF_TOP)/final.odb flow/handoff/abstract.tcl | handoff-inputs
+$(HANDOFF_DIR)/lef/$(HANDOFF_TOP).lef: $(HANDOFF_BUILD)/$(HANDOFF_TOP)/final.odb flow/handoff/abstract.tcl \
+	flow/abstract_lef.tcl flow/pin_antenna.py $(HANDOFF_BUILD)/$(HANDOFF_CHAIN)/$(HANDOFF_CHAIN).lef | handoff-inputs
 	$(call run_logged,abstract,$(call session_env,$(HANDOFF_TOP)) LEF_FILE=$@ \
 	  $(OPENROAD_SESSION) flow/handoff/abstract.tcl,$(HANDOFF_WORK)/logs/abstract.log,^abstract written)
 
 $(HANDOFF_DIR)/checks/abstract.txt: $(HANDOFF_DIR)/lef/$(HANDOFF_TOP).lef flow/$(HANDOFF_TOP).pins flow/handoff/check_abstract.tcl
-	tclsh flow/handoff/check_abstract.tcl $< flow/$(HANDOFF_TOP).pins $@ > /dev/null || true
+	tclsh flow/handoff/check_abstract.tcl $< flow/$(HANDOFF_TOP).pins $@ '$(HANDOFF_UNLOADED_INPUTS)' > /dev/null || true
 
 # STANDALONE CONSTRAINTS
 # Each mode and corner gets its own file, generated on the database with that corner's parasitics. Its port slack is
@@ -222,13 +226,16 @@ views: handoff
 
 # SELF-TEST
 # A bad abstract (a pin on the wrong edge and out of order, a missing pin, a TopMetal2 shape, no VSS, layers left
-# open, an unknown statement) and a drifted slack dump must both be refused.
+# open, an unknown statement, an input without antenna figures, an input with them that is listed as unloaded) and a
+# drifted slack dump must both be refused.
 handoff-selftest:
 	@mkdir -p $(HANDOFF_WORK)/selftest
 	@if tclsh flow/handoff/check_abstract.tcl tests/cases/handoff_abstract_bad.lef tests/cases/handoff_abstract_bad.pins \
-	  $(HANDOFF_WORK)/selftest/abstract.txt > /dev/null; then echo "handoff-selftest: FAIL (a bad abstract passed)"; exit 1; fi
+	  $(HANDOFF_WORK)/selftest/abstract.txt 'adc0_data[1]' > /dev/null; then \
+	  echo "handoff-selftest: FAIL (a bad abstract passed)"; exit 1; fi
 	@for pattern in 'unparsed line' 'north edge' 'not in the abstract' 'not after' 'TopMetal2' 'no supply pin VSS' \
-	  'no obstruction on Metal2'; do \
+	  'no obstruction on Metal2' 'adc0_data\[0\] is an input with no antenna gate area' \
+	  'adc0_data\[1\] is listed as an input with no load, but has an antenna gate area'; do \
 	  grep -q "$$pattern" $(HANDOFF_WORK)/selftest/abstract.txt || { echo "handoff-selftest: FAIL (no '$$pattern')"; exit 1; }; done
 	@if $(HANDOFF_PYTHON) flow/handoff/compare_slack.py selftest --reference tests/cases/handoff_slack_reference.txt \
 	  --candidate tests/cases/handoff_slack_drifted.txt --tolerance $(HANDOFF_SDC_TOLERANCE) --met \

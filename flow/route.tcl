@@ -26,6 +26,10 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   global_connect
   detailed_route {*}$route_args
 }
+if {[info exists route_antenna_margin]} {
+  source $::env(FLOW_DIR)/antenna_margin.tcl
+  add_margin_diodes $route_antenna_margin $reports route {detailed_route {*}$route_args}
+}
 check_antennas -report_file $reports/route_antennas.txt
 set violations [detailed_route_num_drvs]
 puts "detailed route: $violations violations"

@@ -151,4 +151,10 @@ append obstruction "  END\n"
 set output [open $lef w]
 puts -nonewline $output "$header$signal_pins$supply_pins${obstruction}END afton_agc\n\nEND LIBRARY\n"
 close $output
+
+# ANTENNA FIGURES
+# Each input pin gets the gate area and the metal behind it, so that the chip's router can check the wires that it
+# brings to the pin (flow/abstract_lef.tcl, flow/pin_antenna.py). The chip is given the true gate area.
+source $::env(FLOW_DIR)/abstract_lef.tcl
+add_pin_antennas $lef
 puts "abstract written to $lef: [regexp -all -line {^  PIN } $signal_pins] signal pins, supply [dict keys $straps]"

@@ -1,4 +1,5 @@
-lassign $argv lef_file order_file result_file
+# UNLOADED names the input pins that reach no gate, which carry no antenna figures.
+lassign $argv lef_file order_file result_file unloaded
 set failures {}
 proc fail {text} {
   lappend ::failures $text
@@ -17,8 +18,19 @@ while {[gets $input line] >= 0} {
   regsub -all {\s+} [string trim $line] " " clean
   switch -regexp -matchvar match -- $clean {
     {^$} - {^VERSION } - {^BUSBITCHARS } - {^DIVIDERCHAR } - {^UNITS$} - {^DATABASE MICRONS } - {^END UNITS$} -
-    {^FOREIGN } - {^CLASS } - {^ORIGIN } - {^SYMMETRY } - {^DIRECTION } - {^SHAPE } - {^PORT$} - {^END$} -
+    {^FOREIGN } - {^CLASS } - {^ORIGIN } - {^SYMMETRY } - {^SHAPE } - {^PORT$} - {^END$} -
     {^END LIBRARY$} {}
+    {^DIRECTION (\S+) ;$} {
+      dict set pins $section direction [lindex $match 1]
+    }
+    {^ANTENNAPARTIALMETALAREA (\S+) LAYER (\S+) ;$} - {^ANTENNAMODEL OXIDE1 ;$} {}
+    {^ANTENNAGATEAREA (\S+) LAYER (\S+) ;$} {
+      if {![string is double -strict [lindex $match 1]]} {
+        fail "$lef_file:$line_number: unparsed line: $line"
+      } else {
+        dict set pins $section gate [lindex $match 1]
+      }
+    }
     {^MACRO (\S+)$} {
       set macro [lindex $match 1]
     }
@@ -27,7 +39,7 @@ while {[gets $input line] >= 0} {
     }
     {^PIN (\S+)$} {
       set section [lindex $match 1]
-      dict set pins $section {use SIGNAL shapes {}}
+      dict set pins $section {use SIGNAL shapes {} direction {} gate {}}
     }
     {^USE (\S+) ;$} {
       dict set pins $section use [lindex $match 1]
@@ -104,6 +116,23 @@ dict for {pin data} $pins {
 dict for {pin place} $order {
   if {![dict exists $pins $pin]} {
     fail "$pin is in the pin order and not in the abstract"
+  }
+}
+
+# ANTENNA FIGURES
+# Every input signal pin gives the gate area behind it (flow/pin_antenna.py), or the chip's router cannot check the
+# wires that it brings to the pin.
+dict for {pin data} $pins {
+  if {[dict get $data use] in {POWER GROUND} || [dict get $data direction] ne "INPUT"} {
+    continue
+  }
+  set has_gate [expr {[string is double -strict [dict get $data gate]] && [dict get $data gate] > 0}]
+  if {$pin in $unloaded} {
+    if {$has_gate} {
+      fail "$pin is listed as an input with no load, but has an antenna gate area"
+    }
+  } elseif {!$has_gate} {
+    fail "$pin is an input with no antenna gate area"
   }
 }
 

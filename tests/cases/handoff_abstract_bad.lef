@@ -20,6 +20,9 @@ MACRO afton_agc
   PIN adc0_data[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.1140 LAYER Metal4 ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT 10.3 0 10.5 0.8 ;

@@ -37,12 +37,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
-# clk_smp at spare_band_17_sdfrbpq_1_0/CLK, the register nearest its mean arrival
-set sample_clock_late 3.6876
-set sample_clock_early 3.3362
-# pclk at u_apb_reset_sync.stage1_reg/CLK, the register nearest its mean arrival
-set bus_clock_late 5.3200
-set bus_clock_early 4.8123
+# clk_smp at u_reference_bank.g_harmonic[0].g_lane[3].u_rotator.sine[0]_reg/CLK, the register nearest its mean arrival
+set sample_clock_late 3.6880
+set sample_clock_early 3.3366
+# pclk at request_address[12]_reg/CLK, the register nearest its mean arrival
+set bus_clock_late 5.3348
+set bus_clock_early 4.8256
 
 # ADC samples
 set adc_ports [get_ports adc*]

@@ -37,12 +37,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
-# clk_smp at g_sequencer[2].u_sequencer.count[0]_reg/CLK, the register nearest its mean arrival
-set sample_clock_late 2.3073
-set sample_clock_early 2.0863
+# clk_smp at g_band[3].u_band.chain_mu[1]_reg/CLK, the register nearest its mean arrival
+set sample_clock_late 2.3051
+set sample_clock_early 2.0843
 # pclk at spare_west_00_sdfrbpq_1_1/CLK, the register nearest its mean arrival
-set bus_clock_late 3.2792
-set bus_clock_early 2.9645
+set bus_clock_late 3.2823
+set bus_clock_early 2.9673
 
 # ADC samples
 set adc_ports [get_ports adc*]
