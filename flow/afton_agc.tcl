@@ -66,6 +66,6 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 # its driver through Metal5 at 208 against the ratio of 200 in the kit's rule deck read layer by layer (runs/antenna.rst),
 # so the top's repair at global route keeps 20% clear.
 set antenna_margin 20
-set route_antenna_margin 10           ;# flow/route.tcl, after detailed routing
+set route_antenna_margin 20           ;# flow/antenna_margin.tcl, after routing and the ECO (runs/antenna.rst, A4)
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set route_iterations 64

@@ -60,11 +60,12 @@ What was changed
 - The top's repair at global route keeps 20% clear of the limits
   (``antenna_margin`` in ``flow/afton_agc.tcl``, 10% before). The chain keeps
   10%.
-- After detailed routing, a level that sets ``route_antenna_margin`` (the top,
-  10%) gives an ``sg13g2_antennanp`` to every gate whose cumulative ratio in
-  the checker's report stands within that margin of its limit, placed at the
-  gate's pin and legalized with every other cell locked, and routes again
-  (``flow/route.tcl``). ``repair_antennas -ratio_margin`` could not serve
+- After detailed routing and again after the ECO's route, a level that sets
+  ``route_antenna_margin`` (the top, 20%) gives an ``sg13g2_antennanp`` to
+  every gate whose cumulative ratio in the checker's report stands within that
+  margin of its limit, placed at the gate's pin and legalized with every other
+  cell locked, and routes again (``flow/antenna_margin.tcl``, from
+  ``flow/route.tcl`` and ``flow/eco.tcl``). ``repair_antennas -ratio_margin`` could not serve
   there: on the trial build below it found nothing to repair while the table
   data net stood at a cumulative 198.18 against 200 in the checker.
 - ``make antenna`` (``checks/antenna.py``) derives the stricter deck from the
@@ -77,7 +78,54 @@ What was changed
   on Metal1, which passes. A missing layout, a deck without the text to change
   and a run that times out fail too.
 
-Results
--------
+Trials
+------
 
-RESULTS
+Each trial rebuilt the top from the stage that changed, at ``THREADS=6``, with
+the chain of ``4c1a88f`` (its GDS byte-identical in every trial, since the
+chain's own stages do not change with these settings). "Layer by layer" is
+``make antenna`` on the trial's final GDS.
+
+=====  ===============================================  =========================  ==========================
+Trial  Change                                           Flow's repair              Layer by layer, top
+=====  ===============================================  =========================  ==========================
+--     ``4c1a88f``                                      80 violations at global    58 shapes, worst 323.9
+                                                        route, 18 diodes; 10 and
+                                                        11 diodes after routing
+A1     antenna figures in the chain abstract            115 at global route, 28    6 shapes: the tables'
+       (effective gate area), top margin 20% at         diodes; 10 and 17 diodes   ``A_DIN[16]`` at 208.4,
+       global route                                     after routing              ``u_chain2/reference[28]``
+                                                                                   at 206.1 (Metal5)
+A2     ``repair_antennas -ratio_margin 10`` after       as A1, the margin round    as A1
+       routing                                          added nothing
+A3     own margin diodes after routing and after the    as A1, then 39 and 5       2 shapes:
+       ECO, 10% (``flow/antenna_margin.tcl``)           margin diodes after        ``u_chain2/reference[28]``
+                                                        routing, none after the    at 206.1 (Metal5)
+                                                        ECO
+A4     as A3 with a margin of 20%                       as A1, then 101 margin     no marker
+                                                        diodes after routing, none
+                                                        after the ECO
+=====  ===============================================  =========================  ==========================
+
+In A2 the checker read the tables' data net at a cumulative 198.18 against
+200 on Metal4 after routing, and ``repair_antennas -ratio_margin 10`` found no
+violation to repair, so the margin does not reach the cumulative ratio. A3's
+own round gave that net a diode at each table pin and cleared it.
+
+The last gate in A3 is ``u_chain2``'s input buffer on ``reference[28]``. Its
+net reaches its driver (``wire6456``, ``sg13g2_buf_16``) only through a
+TopMetal1 jumper, and at the Metal5 etch it holds 267 um of Metal3 and 314 um
+of Metal5 on the way to the other load, ``wire4513``. The checker read that
+pin's cumulative ratio on Metal5 at 177.90 (with the effective gate area),
+just outside the 10% margin, while the kit's deck read layer by layer gives
+206.1.
+That difference of 16% is larger than the ones the margin was sized for
+(up to 5% on the other nets), and its cause was not found. A4 doubled the
+margin, which gave that pin a diode, and the top then had no marker. The
+chain had none in any trial. A3 was the commit ``5c70bb2``; A4 changes only
+``route_antenna_margin`` in ``flow/afton_agc.tcl``, and is the release.
+
+The top's sign-off on A1's build passed every check that does not need the
+chain's own run (the trial had none, so ``levels``, the chain's power and LVS
+of the chain and the DRC of the chain's SRAMs, which only the chain's run
+signs off, failed there).

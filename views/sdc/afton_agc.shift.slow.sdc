@@ -30,9 +30,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
-# scan_clk at g_sequencer[3].u_sequencer.count[2]_reg/CLK, the register nearest its mean arrival
-set shift_clock_late 5.4477
-set shift_clock_early 4.9286
+# scan_clk at access_read_data[19]_reg/CLK, the register nearest its mean arrival
+set shift_clock_late 5.4409
+set shift_clock_early 4.9225
 
 # Scan chains
 set_input_delay -clock scan_clk -max [expr {10.0 + $shift_clock_late}] [get_ports scan_in*]
