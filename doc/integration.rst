@@ -315,23 +315,27 @@ compared the 1.2 hand-off with release 1.1's:
 =========================  ==================================================
 View of the top            Release 1.2 against 1.1
 =========================  ==================================================
-GDS, netlists, SPEF        rebuilt, with the spares and their ties
-block LEF                  equal to 1.1's
+GDS, netlists, SPEF        rebuilt, with the spares and their ties and 146
+                           antenna diodes (``runs/antenna.rst``)
+block LEF                  1.1's pins, geometry and obstructions; each of the
+                           255 inputs that reach a gate now gives its partial
+                           metal, oxide model and gate area (1,223 lines
+                           added, none removed)
 pin orders                 equal to 1.1's
 standalone constraints     the clock arrival lines only: ``clk_smp`` late
-                           arrival 3.6378 to 3.6876 ns at slow (+50 ps),
-                           ``pclk`` 5.3227 to 5.3200 ns, ``scan_clk`` in
-                           shift 5.3433 to 5.4832 ns; the reference registers
-                           nearest the mean arrival are other ones, at slow
-                           ``spare_band_17_sdfrbpq_1_0`` for ``clk_smp``
-Liberty of the block       rewritten; area 4,962,218.5 to 4,961,993.0 um2,
-                           2,034 tables changed on 580 pins at slow, and
-                           ``clk_smp``'s ``max_clock_tree_path`` (rise, slow)
-                           1.847 to 3.712 ns; its port checks against the
-                           layout pass (20 of 20 hand-off checks)
+                           arrival 3.6378 to 3.6803 ns at slow (+43 ps),
+                           ``pclk`` 5.3227 to 5.3348 ns, ``scan_clk`` in
+                           shift 5.3433 to 5.4409 ns; the reference registers
+                           nearest the mean arrival are other ones
+Liberty of the block       rewritten; area 4,962,218.5 to 4,962,021.0 um2,
+                           2,034 tables changed on 580 pins at slow, the
+                           largest ``clk_smp``'s ``max_clock_tree_path``
+                           (rise, slow), 1.847 to 3.695 ns (see below); its
+                           port checks against the layout pass (20 of 20
+                           hand-off checks)
 trunk report               made by the hand-off from its own extraction:
-                           ``clk_smp`` 3.504 to 4.016 ns at slow, skew
-                           0.512 ns, 89.9% gated, 199 spare flops among
+                           ``clk_smp`` 3.515 to 3.995 ns at slow, skew
+                           0.480 ns, 89.9% gated, 199 spare flops among
                            8,836 sinks
 scan chain 8               holds ``freeze_reg`` as in 1.1; spare flops are on
                            no chain
@@ -340,12 +344,29 @@ scan chain 8               holds ``freeze_reg`` as in 1.1; spare flops are on
 The clock arrivals moved because every spare flop is a sink of the tree, and
 the top's spare flops hang on leaf buffers of their own that were added after
 the tree was balanced. The standalone constraints take as reference the
-register nearest the mean arrival, which at slow is now a spare flop; a later
-metal change that moves that spare's clock moves the reference too, and the
-constraints are then written again. The reason for the rise of
-``max_clock_tree_path`` in the block's Liberty was not investigated. The
-block's real insertion is the trunk report's, and chip timing should balance
-to that, as for release 1.0.
+register nearest the mean arrival, which can be a spare flop (in the first
+1.2 candidate it was ``spare_band_17_sdfrbpq_1_0`` at slow); a later metal
+change that moves that register's clock moves the reference too, and the
+constraints are then written again.
+
+The block Liberty's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+on ``clk_smp`` are not the block's insertion, and the chip must not balance
+to them. ``write_timing_model`` picks the sinks with the least and the
+greatest latency as ``report_clock_latency -include_internal_latency`` does,
+but writes only the network part of that latency, without a macro's own
+clock latency (OpenSTA's ``MakeTimingModel::makeClkTreePaths``). Read on the
+hand-off's slow SPEF, the latest ``clk_smp`` sink of release 1.0 was a
+chain's clock pin (``u_chain1/clk_histogram``, 1.94 ns to the pin and 1.81 ns
+inside the chain), so the arc held only the top's part (1.847 ns); in the 1.2
+candidate ``4c1a88f`` it was a band spare flop on a leaf buffer of its own
+(``spare_band_00_sdfrbpq_1_0``, 3.90 ns), a plain register, so the arc held
+about its whole arrival (3.712 ns). The arcs differ from
+``report_clock_latency``'s figures by up to 0.19 ns, which was not explained.
+In the release build the fast corner's arcs read 1.410 ns (min) and 0.812 ns
+(max), the least one above the greatest, for the same reason: the earliest
+sink by total latency is a top register and the latest a chain's pin. The
+block's real insertion is the trunk report's, 3.5 to 4.0 ns at slow, and chip
+timing should balance to that, as for release 1.0.
 
 Spares
 ~~~~~~
@@ -357,4 +378,7 @@ to Metal5 and Via1 to Via4. TopVia1 and TopMetal1 carry the supply grid and
 the partitions' supply pins and stay as they are, and the block has no
 TopMetal2, so the chip's TopMetal2 grid over the block is not affected. A fix
 inside the chain changes the chain's own layout, which all four copies
-share.
+share. A metal-only change routes new wires to gates, so it runs ``make
+antenna`` again: sign-off's antenna deck counts a diode joined on any layer
+and does not see a gate whose lower metal reaches its driver only through a
+higher layer (``runs/antenna.rst``).

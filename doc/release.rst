@@ -8,26 +8,28 @@ Release 1.2 of ``afton_agc`` is the commit tagged ``v1.2``. It is a new base,
 rebuilt from scratch on release 1.0's outline: the gain freeze of release 1.1
 is in the RTL (``rtl/`` equals the RTL that release 1.1 signed off), both
 levels carry spare clusters for metal-only changes (``doc/plan.rst``, Spare
-cells), and the text views that the chip team integrates are committed in
-``views/`` and compared by the top's sign-off (``rebuilt``).
-``runs/base_1_2.rst`` records the trials, the build and the figures.
+cells), the text views that the chip team integrates are committed in
+``views/`` and compared by the top's sign-off (``rebuilt``), and the
+abstracts carry antenna figures, with the top's antenna repair kept clear of
+the kit's limits as its rule deck reads them layer by layer
+(``runs/antenna.rst``). ``runs/base_1_2.rst`` records the trials, the build
+and the figures. Its design and flow are those of ``8fef96d``.
 
 Sign-off of 1.2
 ~~~~~~~~~~~~~~~
 
-One ``make signoff SIGNOFF_ARGS=--record`` of ``4c1a88f`` from a clean
+One ``make signoff SIGNOFF_ARGS=--record`` of ``8fef96d`` from a clean
 checkout, into an empty build folder with an empty ``HOME`` at ``THREADS=6``,
-built both levels in 99 minutes, and 17 of its 19 steps passed. Its hand-off
-step, which the top's sign-off step needs, took that step's command as a
-target-specific variable and ran the top's sign-off instead of ``make
-handoff``, so the top's ``rebuilt`` found no built views and both steps
-failed. On the same build, ``make handoff`` then passed (20 of 20, the 15
-committed views byte-identical to the built ones) and ``signoff run
-signoff/afton_agc.toml --record`` gave SIGNOFF PASS. ``82f587d`` gives the
-step its own command; a clean-checkout ``make signoff`` of it was not run.
-The layouts are byte-identical to the trial build's (``runs/base_1_2.rst``).
-The commits after ``4c1a88f`` change only the Makefile's step, the records,
-the documents and ``runs/signoff.csv``, which those runs wrote.
+built both levels and ran every step: 19 of its 20 steps had passed when this was written, and the windowed extra DRC rules (``extra-drc``, about 55 minutes) were still running. Both levels' GDS came
+out byte-identical to the trial build's (``runs/antenna.rst``, A4), and the
+chain's to the first candidate's (``4c1a88f``). The commits after
+``8fef96d`` change only the records, the documents and ``runs/signoff.csv``,
+which that run wrote.
+
+An earlier clean-checkout run of ``4c1a88f`` (17 of 19 steps, with the
+hand-off step's Makefile fault, ``runs/base_1_2.rst``) and one of
+``5c70bb2`` (antenna trial A3: 19 of 20 steps passed, and ``make antenna``
+failed on one gate at 206.1) are not the release.
 
 ==============  ====================  ==============
 Level           ``make signoff``      Checks passed
@@ -38,27 +40,27 @@ afton_agc       SIGNOFF PASS          31
 
 The top's count includes ``rebuilt`` (the 15 committed views) and
 ``levels`` (the chain's run); ``record`` has nothing to judge in a run that
-renews the record. ``runs/signoff.csv`` was written anew by that
-run (``SIGNOFF_ARGS=--record``), because the spares moved cell area, wire
-length and the chain's setup slack beyond the 2% of the old record.
+renews the record. ``runs/signoff.csv`` was written anew by that run
+(``SIGNOFF_ARGS=--record``).
 
 ======================================  ======================  ======================
 Figure of the top                       1.1                     1.2
 ======================================  ======================  ======================
-setup slack, worst                      +0.183 ns (func slow)   +0.265 ns (func slow)
-hold slack, worst                       +0.008 ns (shift fast)  +0.015 ns (shift fast)
-static IR drop, VDD                     0.322%                  0.318%
+setup slack, worst                      +0.183 ns (func slow)   +0.235 ns (func slow)
+hold slack, worst                       +0.008 ns (shift fast)  +0.031 ns (shift fast)
+static IR drop, VDD                     0.322%                  0.320%
 power, typical                          284.2 mW                287.7 mW
-placed cells, spares included           21,827                  22,744
-spares and ties                         --                      813 (3.71%)
+placed cells, spares included           21,827                  22,860
+spares and ties                         --                      813 (3.69%)
 lines and branches covered              99.3% and 99.0%         99.7% and 99.4%
 mutants, all and control                96.7% and 95.0%         96.7% and 95.0%
 ======================================  ======================  ======================
 
-The chain's worst setup is +0.100 ns (+0.259 in 1.0 and 1.1), on the
-readout's sum of the four banks, and its worst hold +0.060 ns.
-``runs/base_1_2.rst`` lists every figure of both levels against 1.1's, with
-the reason for each move over 10 ps.
+The chain is the one of the first 1.2 candidate (``4c1a88f``), byte for byte:
+its worst setup is +0.100 ns (+0.259 in 1.0 and 1.1), on the readout's sum of
+the four banks, and its worst hold +0.060 ns. ``runs/base_1_2.rst`` lists
+every figure of both levels against 1.1's, with the reason for each move over
+10 ps.
 
 Own checks of 1.2
 ~~~~~~~~~~~~~~~~~
@@ -66,19 +68,20 @@ Own checks of 1.2
 =========================  ======  =================================================
 Check                      Result  Figures
 =========================  ======  =================================================
-``flat-timing``            PASS    setup +0.100 ns, hold +0.030 ns (func and shift
+``flat-timing``            PASS    setup +0.100 ns, hold +0.055 ns (func and shift
                                    fast), ``pclk`` skew 0.146 ns at slow
-``trunk-report``           PASS    ``clk_smp`` insertion 3.504 to 4.016 ns at slow,
-                                   skew 0.512 and 0.322 ns, 89.9% gated
+``trunk-report``           PASS    ``clk_smp`` insertion 3.515 to 3.995 ns at slow,
+                                   skew 0.480 and 0.292 ns, 89.9% gated
 ``clock-slew``             PASS    every clock pin within 0.5 ns (worst 0.458 ns)
 ``scan-shift``             PASS    all ten chains shift end to end; 201 spare flops
                                    on no chain
 ``four-state``             PASS    no control output unknown after reset
 ``topmetal2``              PASS    no TopMetal2 shape
-``utilization``            PASS    busiest band cut 413 nets (59.6%)
-``extra-drc``              PASS    6 windows, 272 rules, no marker, 46 to 54
-                                   minutes a window (clean-checkout run)
-``spare-check``            PASS    chain 2.36%, top 3.71% with ties; reach 148.3 /
+``utilization``            PASS    busiest band cut 411 nets (59.3%)
+``extra-drc``              --      running when this was written
+``antenna``                PASS    no gate over the kit's antenna limits read layer
+                                   by layer, at the top and in the chain
+``spare-check``            PASS    chain 2.36%, top 3.69% with ties; reach 148.3 /
                                    146.0 um and 169.1 / 165.3 um; its self-test
                                    fails as it must
 =========================  ======  =================================================
@@ -86,28 +89,33 @@ Check                      Result  Figures
 Open items of 1.2
 ~~~~~~~~~~~~~~~~~
 
-- One clean-checkout ``make signoff`` with the fixed hand-off step
-  (``82f587d``) has not been run.
-
 - ``top_extra_rules`` stays open as for 1.0 and 1.1: the top's sign-off reads
   the main DRC rules, and ``make extra-drc`` runs the extra rules in windows.
-- The top's worst hold is +0.015 ns (shift, fast, ``scan_in[8]`` to
-  ``agc0_gain[5]_reg``). The flow repairs hold to 0.05 ns on its own
-  extraction, and its ECO stage left +0.039 ns there.
+- The top's worst hold is +0.031 ns (shift, fast, ``scan_in[8]`` to
+  ``agc0_gain[5]_reg``) and its worst setup +0.235 ns (the register block's
+  ``step[7]`` to ``table_data_low[29]``). The flow repairs hold to 0.05 ns on
+  its own extraction.
 - The 1.0 bench weaknesses stand, and other seeds' draws left survivors
   outside the changed modules.
 - Review findings B1, B3, B8, B9, B10 and B15 of the spare plan are not done.
-- The block Liberty's ``max_clock_tree_path`` for ``clk_smp`` changed from
-  1.847 to 3.712 ns (rise, slow) without a known reason.
+- The block Liberty's clock tree path arcs on ``clk_smp`` hold only the
+  network part of the latency of the sinks that ``write_timing_model`` picks,
+  so they are not the insertion, and at fast the least reads above the
+  greatest (``doc/integration.rst``). The trunk report gives the insertion.
+- OpenROAD's antenna checker reads a few percent under the kit's rule deck
+  read layer by layer, once 16% under (``runs/antenna.rst``); the top's flow
+  keeps 20% in hand, and ``make antenna`` judges the result.
 
 Hand-off views of 1.2
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` wrote the 1.2 views, and all 20 hand-off checks passed, the
-trunk report among them. The block LEF and the pin orders are equal to
-release 1.1's. The standalone constraints differ only in their clock arrival
-lines and the reference registers that they name. ``doc/integration.rst``
-lists what changed for the chip team.
+trunk report among them. The block LEF keeps release 1.1's pins, geometry
+and obstructions, and now gives each input pin that reaches a gate its
+antenna figures. The pin orders are equal to 1.1's. The standalone
+constraints differ only in their clock arrival lines and the reference
+registers that they name. ``doc/integration.rst`` lists what changed for the
+chip team.
 
 Releases by commit
 ~~~~~~~~~~~~~~~~~~
@@ -119,7 +127,7 @@ builds only at 1.1's commit, whose Makefile includes it.
 =========  ===========  ===========================================
 Release    Tag          Commit
 =========  ===========  ===========================================
-1.2        ``v1.2``     ``4c1a88f`` (design and flow)
+1.2        ``v1.2``     ``8fef96d`` (design and flow)
 1.1        ``v1.1``     ``52a91ca`` (design, flow and ECO of ``e2d4e7e``)
 1.0        ``v1.0``     ``9c16a12`` (design and flow of ``98f2615``)
 =========  ===========  ===========================================

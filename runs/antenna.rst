@@ -129,3 +129,35 @@ The top's sign-off on A1's build passed every check that does not need the
 chain's own run (the trial had none, so ``levels``, the chain's power and LVS
 of the chain and the DRC of the chain's SRAMs, which only the chain's run
 signs off, failed there).
+
+Release build
+-------------
+
+The clean-checkout ``make signoff`` of ``8fef96d`` (``runs/base_1_2.rst``)
+built A4 again, byte for byte, and ``make antenna`` passed in it: no gate over
+a limit at the top or in the chain. The top holds 146 antenna diodes (30 in
+``4c1a88f``): 28 from the repair at global route, 17 from the checker's own
+violations after routing and 101 margin diodes. Against the first candidate
+(both from ``runs/compare_figures.py`` on the two sign-off reports):
+
+================================  ==============  ==============
+Figure of the top                 ``4c1a88f``     ``8fef96d``
+================================  ==============  ==============
+placed cells                      22,744          22,860
+cell area                         355,798 um2     356,417 um2
+wire length                       2,142,516 um    2,137,472 um
+vias                              163,934         165,273
+setup slack, func slow            +0.265 ns       +0.235 ns
+hold slack, func fast             +0.030 ns       +0.055 ns
+hold slack, shift fast            +0.015 ns       +0.031 ns
+``clock_skew_ns``                 0.393 ns        0.467 ns
+static IR drop, VDD               0.318%          0.320%
+power, typical                    287.7 mW        287.7 mW
+================================  ==============  ==============
+
+The worst setup path moved from a rotator sum to the register block's step
+decode (``runs/base_1_2.rst``, Before and after). Sign-off's
+``clock_skew_ns`` rose by 74 ps and ``scan_clk``'s mean arrival in shift at
+slow fell by 40 ps, while the trunk report's ``clk_smp`` skew over the top
+and the chains fell from 0.512 to 0.480 ns. Every sign-off check still
+passes.

@@ -5,7 +5,10 @@ Release 1.2 is a full rebuild of both levels from the committed files. The
 gain freeze of release 1.1 is now in the RTL (``rtl/`` equals the RTL that
 release 1.1 signed off), and both levels carry spare clusters for later
 metal-only changes (``doc/plan.rst``, Spare cells). The outline is release
-1.0's: 5,135.52 x 1,031.94 um at the top and 921,839 um2 for the chain.
+1.0's: 5,135.52 x 1,031.94 um at the top and 921,839 um2 for the chain. The
+release build is the clean-checkout run of ``8fef96d`` at the end of this
+record; the first candidate, ``4c1a88f``, was followed by the antenna work of
+``runs/antenna.rst`` (T10 below), which changed the top only.
 
 Bench
 -----
@@ -122,10 +125,20 @@ reference group's delay chain; ``pclk`` skew was 0.541 ns for the same reason.
 Delay-chain buffers are now left out, and a leaf buffer can be a sibling only
 where its registers lie within 0.1 ns of their clock's median arrival.
 
+T10, antennas. The clean-checkout build of ``4c1a88f`` signed off, but the
+kit's antenna rules read layer by layer found 58 gate shapes over the ratio of
+200 at its top, behind chain inputs and the tables' ``A_DIN[16]``, which
+neither sign-off's deck nor the flow's check sees. The chain abstract now
+carries antenna figures, the top repairs with margins, and ``make antenna``
+is an own check; four trials (A1 to A4) are in ``runs/antenna.rst``. The
+chain is unchanged by this, byte for byte. At the top the global-route
+stage read the same setup and hold as before, and the layout changes from
+its antenna repair on.
+
 Spares
 ------
 
-``make spare-check`` on the final databases of the build below. "Own cells"
+``make spare-check`` on the final databases of the release build below. "Own cells"
 are each level's standard cells less fillers, blocks and spares (functional
 ties, repair and clock buffers and antenna diodes included). The tie-high of
 each mix counts as a spare, the tie-lows that hold the inputs as ties.
@@ -140,9 +153,9 @@ clusters                       37 (canceller 27, gain 1,   59 (band 34, center 1
 spares                         562                         633
 ties                           155                         180
 spare flops                    37                          53
-own cells                      30,392                      21,931
-share, spares alone            1.85%                       2.89%
-share, spares and ties         2.36%                       3.71%
+own cells                      30,392                      22,047
+share, spares alone            1.85%                       2.87%
+share, spares and ties         2.36%                       3.69%
 reach to a spare NAND2         148.3 um                    169.1 um
 reach to a spare flop          146.0 um                    165.3 um
 area, spares and ties          8,502.3 um2                 9,879.4 um2
@@ -158,7 +171,7 @@ Figure                     1.1           1.2           spares and ties, 1.2
 =========================  ============  ============  ====================
 chain cell area            426,847 um2   436,302 um2   8,502 um2
 chain leakage              6.19 uW       6.31 uW       0.093 uW
-top cell area              344,580 um2   355,798 um2   9,879 um2
+top cell area              344,580 um2   356,417 um2   9,879 um2
 top leakage                6.09 uW       6.23 uW       0.111 uW
 =========================  ============  ============  ====================
 
@@ -167,8 +180,8 @@ top), 43,889 um2 of cell area and 0.48 uW of leakage at typical, against
 287.7 mW of total power. The mission's cell figure is a synthesis count, in
 which spares have no part: 107,729 (four chains of 23,445 and a top of
 13,949), and 111,410 with the spares. The placed count, with every buffer,
-tie and spare, is 147,180 (31,109 in each chain and 22,744 at the top), and
-143,499 without the spares. ``make spare-check-selftest`` floated
+tie and spare, is 147,296 (31,109 in each chain and 22,860 at the top), and
+143,615 without the spares. ``make spare-check-selftest`` floated
 ``spare_canceller_00_nand2_1_0/B`` and removed cluster ``readout_01`` (21
 cells) from the chain's database, and the check failed, naming both.
 
@@ -176,7 +189,8 @@ Before and after
 ----------------
 
 Release 1.1's figures are those of its clean-checkout build (``e2d4e7e``),
-whose chain is release 1.0's; 1.2's are the sign-off runs of the build above.
+whose chain is release 1.0's; 1.2's are the sign-off runs of the release
+build (the clean-checkout run of ``8fef96d`` below).
 ``runs/compare_figures.py`` wrote both tables from the two runs'
 ``report.json`` (bench timing lines left out). "over 10 ps" marks a time that
 moved by more.
@@ -204,67 +218,67 @@ die_height_um                                    1032       1032
 core_area_um2                                    5.251e+06  5.251e+06
 core_width_um                                    5126       5126
 core_height_um                                   1024       1024
-placed_cells                                     21,827     22,744
-cell_area_um2                                    3.446e+05  3.558e+05
+placed_cells                                     21,827     22,860
+cell_area_um2                                    3.446e+05  3.564e+05
 macro_area_um2                                   3.829e+06  3.829e+06
-utilisation_pct                                  79.484     79.698
+utilisation_pct                                  79.484     79.710
 router_violations                                0          0
-wire_length_um                                   2.112e+06  2.143e+06
-vias                                             161,197    163,934
+wire_length_um                                   2.112e+06  2.137e+06
+vias                                             161,197    165,273
 wire_length_Metal1_um                            0          0
-wire_length_Metal2_um                            2.898e+05  3.004e+05
-wire_length_Metal3_um                            7.813e+05  7.741e+05
-wire_length_Metal4_um                            3.009e+05  3.044e+05
-wire_length_Metal5_um                            7.26e+05   7.523e+05
-wire_length_TopMetal1_um                         1.425e+04  1.14e+04
+wire_length_Metal2_um                            2.898e+05  3.027e+05
+wire_length_Metal3_um                            7.813e+05  7.983e+05
+wire_length_Metal4_um                            3.009e+05  2.972e+05
+wire_length_Metal5_um                            7.26e+05   7.274e+05
+wire_length_TopMetal1_um                         1.425e+04  1.199e+04
 wire_length_TopMetal2_um                         0          0
-power_mw                                         284.173    287.674
-internal_power_mw                                28.836     29.286
-switching_power_mw                               11.164     11.430
+power_mw                                         284.173    287.673
+internal_power_mw                                28.836     29.283
+switching_power_mw                               11.164     11.432
 leakage_power_mw                                 0.006      0.006
-clock_power_mw                                   9.120      9.235
-sequential_power_mw                              9.475      9.801
-combinational_power_mw                           10.997     11.268
-macro_power_mw                                   254.581    257.371
+clock_power_mw                                   9.120      9.251
+sequential_power_mw                              9.475      9.800
+combinational_power_mw                           10.997     11.250
+macro_power_mw                                   254.581    257.372
 pad_power_mw                                     0          0
 workload_energy_nj                               1.255e+04  1.271e+04
-ir_drop_pct                                      0.322      0.318
-ir_drop_mv                                       3.867      3.818
+ir_drop_pct                                      0.322      0.320
+ir_drop_mv                                       3.867      3.835
 drc_violations                                   0          0
-wire_capacitance_slow_1p08V_125C_pf              415.811    417.505
-wire_capacitance_typ_1p20V_25C_pf                371.259    372.773
-wire_capacitance_fast_1p32V_m40C_pf              326.708    328.040
-setup_slack_func_slow_1p08V_125C_ns              0.183      0.265      yes
-hold_slack_func_slow_1p08V_125C_ns               0.195      0.213      yes
-setup_slack_func_typ_1p20V_25C_ns                2.819      2.842      yes
-hold_slack_func_typ_1p20V_25C_ns                 0.116      0.107
-setup_slack_func_fast_1p32V_m40C_ns              2.992      3.006      yes
-hold_slack_func_fast_1p32V_m40C_ns               0.060      0.030      yes
-setup_slack_shift_slow_1p08V_125C_ns             6.673      6.683      yes
-hold_slack_shift_slow_1p08V_125C_ns              0.078      0.140      yes
-setup_slack_shift_typ_1p20V_25C_ns               6.926      6.931
-hold_slack_shift_typ_1p20V_25C_ns                0.056      0.065
-setup_slack_shift_fast_1p32V_m40C_ns             7.063      7.066
-hold_slack_shift_fast_1p32V_m40C_ns              0.008      0.015
+wire_capacitance_slow_1p08V_125C_pf              415.811    416.637
+wire_capacitance_typ_1p20V_25C_pf                371.259    371.997
+wire_capacitance_fast_1p32V_m40C_pf              326.708    327.358
+setup_slack_func_slow_1p08V_125C_ns              0.183      0.235      yes
+hold_slack_func_slow_1p08V_125C_ns               0.195      0.208      yes
+setup_slack_func_typ_1p20V_25C_ns                2.819      2.852      yes
+hold_slack_func_typ_1p20V_25C_ns                 0.116      0.134      yes
+setup_slack_func_fast_1p32V_m40C_ns              2.992      3.015      yes
+hold_slack_func_fast_1p32V_m40C_ns               0.060      0.055
+setup_slack_shift_slow_1p08V_125C_ns             6.673      6.661      yes
+hold_slack_shift_slow_1p08V_125C_ns              0.078      0.176      yes
+setup_slack_shift_typ_1p20V_25C_ns               6.926      6.921
+hold_slack_shift_typ_1p20V_25C_ns                0.056      0.089      yes
+setup_slack_shift_fast_1p32V_m40C_ns             7.063      7.060
+hold_slack_shift_fast_1p32V_m40C_ns              0.008      0.031      yes
 period_ns                                        7.326      7.326
 period_clk_smp_ns                                7.326      7.326
 period_pclk_ns                                   20         20
 period_scan_clk_ns                               40         40
-setup_slack_ns                                   0.183      0.265      yes
-hold_slack_ns                                    0.008      0.015
-clock_arrival_clk_smp_func_slow_1p08V_125C_ns    3.464      3.513      yes
-clock_arrival_pclk_func_slow_1p08V_125C_ns       5.069      5.070
-clock_arrival_clk_smp_func_typ_1p20V_25C_ns      2.167      2.196      yes
-clock_arrival_pclk_func_typ_1p20V_25C_ns         3.121      3.121
-clock_arrival_clk_smp_func_fast_1p32V_m40C_ns    1.466      1.485      yes
-clock_arrival_pclk_func_fast_1p32V_m40C_ns       2.082      2.081
-clock_arrival_scan_clk_shift_slow_1p08V_125C_ns  5.089      5.222      yes
-clock_arrival_scan_clk_shift_typ_1p20V_25C_ns    3.154      3.232      yes
-clock_arrival_scan_clk_shift_fast_1p32V_m40C_ns  2.106      2.154      yes
-clock_latency_ns                                 5.089      5.222      yes
-clock_skew_ns                                    0.548      0.393      yes
-port_skew_ns                                     0.391      0.292      yes
-clock_slew_ps                                    111.745    100.706
+setup_slack_ns                                   0.183      0.235      yes
+hold_slack_ns                                    0.008      0.031      yes
+clock_arrival_clk_smp_func_slow_1p08V_125C_ns    3.464      3.505      yes
+clock_arrival_pclk_func_slow_1p08V_125C_ns       5.069      5.076
+clock_arrival_clk_smp_func_typ_1p20V_25C_ns      2.167      2.190      yes
+clock_arrival_pclk_func_typ_1p20V_25C_ns         3.121      3.124
+clock_arrival_clk_smp_func_fast_1p32V_m40C_ns    1.466      1.481      yes
+clock_arrival_pclk_func_fast_1p32V_m40C_ns       2.082      2.083
+clock_arrival_scan_clk_shift_slow_1p08V_125C_ns  5.089      5.182      yes
+clock_arrival_scan_clk_shift_typ_1p20V_25C_ns    3.154      3.208      yes
+clock_arrival_scan_clk_shift_fast_1p32V_m40C_ns  2.106      2.139      yes
+clock_latency_ns                                 5.089      5.182      yes
+clock_skew_ns                                    0.548      0.467      yes
+port_skew_ns                                     0.391      0.344      yes
+clock_slew_ps                                    111.745    104.885
 timed_endpoints                                  9,973      9,973
 exceptions                                       17         17
 excepted_endpoints                               174        174
@@ -374,32 +388,39 @@ all_levels_cells                                      23,426     23,426
 
 Reasons for the moves over 10 ps:
 
-- Top setup at slow, +0.183 to +0.265 ns. In 1.1 the worst path was the
+- Top setup at slow, +0.183 to +0.235 ns. In 1.1 the worst path was the
   released ``access_address[12]`` decode, slowed by the freeze's new loads
   that the ECO hung on existing nets. Synthesized and placed with the
-  freeze, that decode has +0.50 ns in 1.2 (``access_address[11]`` to
-  ``table_data_low[13]``, timed on the hand-off's slow SPEF), and the worst
-  path is a rotator sum of the reference bank (``cosine[2]`` to
-  ``sum_i[14]``).
-- Top hold. The worst is still in shift at fast, now +0.015 ns from
-  ``scan_in[8]`` to ``agc0_gain[5]_reg``, the first flop of chain 8, against
-  +0.008 ns (1.1) and +0.017 ns (1.0) on ``scan_en`` to ``request_reg/SCE``.
-  The flow repairs hold to 0.05 ns at its own extraction (``hold_margin`` in
-  ``flow/afton_agc.tcl``, at the clock tree and ECO stages, and 0.1 ns at
-  global route, where the first full pass read hold 0.07 ns worse than
-  sign-off), with ``scan_en`` free so that shift paths are repaired. After its repair the
-  ECO stage read +0.039 ns of hold at fast on its own extraction, short of
-  its 0.05 ns margin; why the repair stopped there was not looked into. Sign-off reads input paths
-  lower, because its input budget counts from the register nearest the mean
-  ``scan_clk`` arrival on its own parasitics. The func hold at fast, +0.030 ns (from +0.060), is a reference bank rotator to
-  the register block's table data capture.
-- Top clock arrivals, +19 to +133 ps. Every spare flop is a sink, and the
+  freeze, that decode had +0.50 ns in the first 1.2 candidate
+  (``access_address[11]`` to ``table_data_low[13]``, timed on the hand-off's
+  slow SPEF of ``4c1a88f``). In the release the worst path is the register
+  block's ``step[7]`` to ``table_data_low[29]``, through the step decode and
+  three fanout trees of 134 to 168 fF, at +0.235 ns; in the candidate the
+  same register pair's worst was ``step[5]`` to ``table_data_low[13]`` at
+  +0.280 ns and the worst path a rotator sum (+0.265 ns, +0.272 ns in the
+  release). The antenna repair moved it: one of its nets carries a margin
+  diode, and the nets around the diodes were routed again
+  (``runs/antenna.rst``). The typical and fast setup moved by 33 and 23 ps
+  with it.
+- Top hold. The worst is in shift at fast, +0.031 ns from ``scan_in[8]`` to
+  ``agc0_gain[5]_reg``, the first flop of chain 8, against +0.008 ns (1.1)
+  and +0.017 ns (1.0) on ``scan_en`` to ``request_reg/SCE``, and +0.015 ns in
+  the candidate. The flow repairs hold to 0.05 ns at its own extraction
+  (``hold_margin`` in ``flow/afton_agc.tcl``, at the clock tree and ECO
+  stages, and 0.1 ns at global route, where the first full pass read hold
+  0.07 ns worse than sign-off), with ``scan_en`` free so that shift paths
+  are repaired. Sign-off reads input paths lower, because its input budget
+  counts from the register nearest the mean ``scan_clk`` arrival on its own
+  parasitics. The func hold at fast is +0.055 ns (+0.060 in 1.1), a rotator
+  to the register block's table data capture; the other hold figures rose
+  by 13 to 98 ps with the placement and the spare flops' arrivals.
+- Top clock arrivals, +15 to +93 ps. Every spare flop is a sink, and the
   top's hang on leaf buffers added after the tree was balanced, so the mean
   register arrival that the figures take moved, most in shift, where
   ``scan_clk`` reaches every spare through the band's repeaters. The port
   budgets count from those arrivals, so the ports' slack moved with them;
-  ``port_skew_ns`` fell from 0.391 to 0.292 ns and ``clock_skew_ns`` from
-  0.548 to 0.393 ns.
+  ``port_skew_ns`` fell from 0.391 to 0.344 ns and ``clock_skew_ns`` from
+  0.548 to 0.467 ns.
 - Chain setup at slow, +0.259 to +0.100 ns. The worst path is the readout's
   sum of the four banks, ``read_count[2]`` of bank 0 to
   ``sum_register[17]``, across two long wires (161 and 188 fF). Seven readout
@@ -415,20 +436,58 @@ Reasons for the moves over 10 ps:
 Power rose 3.5 mW at the top (287.7 mW). 2.8 mW of it is the four chains'
 (0.70 mW each, 0.43 mW of which is clock power, with 37 spare flops on each
 chain's trees), and 0.7 mW the top's own cells. IR drop rose from 0.077% to
-0.101% in the chain and fell from 0.322% to 0.318% at the top, well within
+0.101% in the chain and fell from 0.322% to 0.320% at the top, well within
 the 1.5% of each level.
-Cell area rose 11,352 um2 at the top and 9,451 um2 in each chain, of which
-the spares and their ties are 9,879 and 8,502 um2.
+Cell area rose 11,837 um2 at the top and 9,451 um2 in each chain, of which
+the spares and their ties are 9,879 and 8,502 um2 and the top's 146 antenna
+diodes 795 um2 (30 in the candidate).
 
 Clean-checkout run
 ------------------
 
-``4c1a88f`` was cloned into an empty folder, ``build/`` linked to a new
+``8fef96d`` was cloned into an empty folder, ``build/`` linked to a new
 empty folder under ``/var/cache``, and ``make signoff SIGNOFF_ARGS=--record``
-run with an empty ``HOME`` at ``THREADS=6``. Both levels' GDS and the chain's
-views came out byte-identical to the trial build's, as did the 15 text views,
-so the figures above are this run's too, and ``runs/signoff.csv`` is the one
-it wrote.
+run with an empty ``HOME`` at ``THREADS=6``. Both levels' GDS came out
+byte-identical to the trial build of ``runs/antenna.rst`` (A4), the chain's
+to the first candidate's too, and the 15 text views equal the committed ones
+(``rebuilt`` 15 of 15), so the figures above are this run's, and
+``runs/signoff.csv`` is the one it wrote.
+
+=========================  ======  =====  ==============================================================
+Step                       Result  Min    Last verdict line
+=========================  ======  =====  ==============================================================
+``build-chain``            PASS    22
+``signoff-chain``          PASS    13     SIGNOFF PASS afton_chain: 29 passed
+``build-agc``              PASS    31
+``topmetal2``              PASS    0
+``utilization``            PASS    0      utilization: PASS
+``spare-check``            PASS    0      spare-check: PASS
+``spare-check-selftest``   PASS    0      spare-check-selftest: PASS
+``handoff``                PASS    4      sdc-afton_chain-shift-fast: PASS
+``signoff-agc``            PASS    9      SIGNOFF PASS afton_agc: 31 passed
+``flat-timing``            PASS    0      flat-timing: PASS
+``trunk-report``           PASS    0      trunk-report: PASS
+``clock-slew``             PASS    0      clock-slew: PASS
+``four-state``             PASS    0      four-state: PASS
+``flat-timing-selftest``   PASS    0      flat-timing-selftest: PASS
+``trunk-report-selftest``  PASS    1      trunk-report-selftest: PASS
+``clock-slew-selftest``    PASS    0      clock-slew-selftest: PASS
+``scan-shift-selftest``    PASS    0      scan-shift: FAIL (4 scan flops are on no chain, first u_chain0
+``antenna``                PASS    18     antenna: PASS (2 layouts, no gate over a limit)
+``scan-shift``             PASS    8      scan-shift: PASS
+=========================  ======  =====  ==============================================================
+
+The ``extra-drc`` step was still running when this was written.
+
+Earlier clean-checkout runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``5c70bb2`` (antenna trial A3) ran the same way: 19 of its 20 steps passed,
+and ``make antenna`` failed on one gate at 206.1 (``runs/antenna.rst``).
+
+The first candidate, ``4c1a88f``, ran before the antenna work, in the same
+way. Both levels' GDS and the chain's views came out byte-identical to its
+trial build's, as did the 15 text views.
 
 =========================  ======  =====  ==============================================================
 Step                       Result  Min    Last verdict line
@@ -465,5 +524,4 @@ passed the other 30 checks. On the same build, ``make handoff`` then passed
 20 of 20 checks, and every committed view equalled the built one byte for
 byte. ``signoff run signoff/afton_agc.toml -j 6 --record`` then gave
 SIGNOFF PASS (31 checks, ``rebuilt`` 15 of 15). ``82f587d`` gives the step
-its own command; one ``make signoff`` of that commit from a clean checkout
-was not run.
+its own command, which the later runs used.

@@ -4,20 +4,20 @@ afton_agc,bench_chain_msps,546
 afton_agc,bench_lms_loop_cycles,5
 afton_agc,bench_workload_from_ns,36494.5
 afton_agc,bench_workload_to_ns,80662.9
-afton_agc,cell_area_um2,355798
+afton_agc,cell_area_um2,356417
 afton_agc,core_area_um2,5.25089e+06
 afton_agc,die_area_um2,5.29955e+06
 afton_agc,die_aspect_ratio,4.97657
 afton_agc,excepted_endpoints,174
 afton_agc,exceptions,17
-afton_agc,hold_slack_ns,0.014648
+afton_agc,hold_slack_ns,0.031117
 afton_agc,max_delays_ns,7.3
 afton_agc,period_ns,7.326
-afton_agc,power_mw,287.674
-afton_agc,setup_slack_ns,0.264511
+afton_agc,power_mw,287.673
+afton_agc,setup_slack_ns,0.235394
 afton_agc,synth_cells,13949
 afton_agc,timed_endpoints,9973
-afton_agc,wire_length_um,2.14252e+06
+afton_agc,wire_length_um,2.13747e+06
 afton_chain,bench_agc_loop_cycles,8
 afton_chain,bench_chain_msps,546
 afton_chain,bench_lms_loop_cycles,5
