@@ -844,5 +844,6 @@ they differ.
   and OR2, the west end's two flops and the tie-highs (B2, B4, B5, B11);
   the spare flops' clock nets follow their regions (B12); the scan shift
   check passes with the 201 spare flops left out (B14); the trunk report's
-  ``clk_smp`` skew with the spare flops is 0.512 ns (B13). B1, B3, B8, B9,
-  B10 and B15 are not done and stay open in the README.
+  ``clk_smp`` skew with the spare flops is 0.480 ns in the release build
+  (0.512 ns in the first candidate, ``4c1a88f``) (B13). B1, B3, B8, B9, B10
+  and B15 are not done and stay open in the README.

@@ -20,8 +20,9 @@ Sign-off of 1.2
 
 One ``make signoff SIGNOFF_ARGS=--record`` of ``8fef96d`` from a clean
 checkout, into an empty build folder with an empty ``HOME`` at ``THREADS=6``,
-built both levels and ran every step: 19 of its 20 steps had passed when this was written, and the windowed extra DRC rules (``extra-drc``, about 55 minutes) were still running. Both levels' GDS came
-out byte-identical to the trial build's (``runs/antenna.rst``, A4), and the
+built both levels and ran every step: all 20 steps passed in 109 minutes
+(the last line read ``20 passed, 0 failed``). Both levels' GDS came out
+byte-identical to the trial build's (``runs/antenna.rst``, A4), and the
 chain's to the first candidate's (``4c1a88f``). The commits after
 ``8fef96d`` change only the records, the documents and ``runs/signoff.csv``,
 which that run wrote.
@@ -78,7 +79,8 @@ Check                      Result  Figures
 ``four-state``             PASS    no control output unknown after reset
 ``topmetal2``              PASS    no TopMetal2 shape
 ``utilization``            PASS    busiest band cut 411 nets (59.3%)
-``extra-drc``              --      running when this was written
+``extra-drc``              PASS    6 windows, 272 rules, no marker, 47 to 55
+                                   minutes a window
 ``antenna``                PASS    no gate over the kit's antenna limits read layer
                                    by layer, at the top and in the chain
 ``spare-check``            PASS    chain 2.36%, top 3.69% with ties; reach 148.3 /

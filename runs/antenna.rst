@@ -22,10 +22,11 @@ clean-checkout build of ``4c1a88f``):
   ratios of 201.8 to 323.9. The other 4 are inside both reference tables,
   behind the shared data pin ``A_DIN[16]``, at 208.4.
 
-Every one of them is a net whose Metal4 (and Metal2 and Metal3) reaches its
-driver only through a Metal5 jumper, so during the Metal4 etch the gate has
-all that metal and no diode. Sign-off's deck passes them because the driver
-joins on Metal5. Two causes kept the flow's own check (OpenROAD's
+The two nets traced (chain 1's ``reference[62]`` and the tables'
+``A_DIN[16]``) reach their drivers only through a Metal5 jumper, so during
+the Metal4 etch the gate has all the lower metal and no diode; the other
+markers also start at Metal4. Sign-off's deck passes such a gate because the
+driver joins on a higher layer. Two causes kept the flow's own check (OpenROAD's
 ``check_antennas``) from seeing them:
 
 - ``write_abstract_lef`` gives the partition's pins no antenna figures, so at
@@ -33,8 +34,8 @@ joins on Metal5. Two causes kept the flow's own check (OpenROAD's
   is never checked. The top's long Metal4 runs from the band to the chain's
   pins (up to 34.5 um2 of Metal4 on a 0.109 um2 gate) were never repaired.
 - The checker reads a block pin's ``ANTENNAGATEAREA`` but neither its
-  ``ANTENNAPARTIALMETALAREA`` nor an ``ANTENNAMAXAREACAR``. Tried on the 1.2
-  top's routed DEF with a chain abstract that had the figures: with the gate
+  ``ANTENNAPARTIALMETALAREA`` nor an ``ANTENNAMAXAREACAR``. Tried on the
+  candidate top's routed DEF with a chain abstract that had the figures: with the gate
   areas alone it found 5 violations, the top's share of the metal only
   (``u_chain1/reference[62]`` at 252.7, against 315.5 in the stricter
   reading, whose difference is the chain's own 6.9 um2 of Metal4 to the pin);
@@ -75,8 +76,8 @@ What was changed
   (``tests/cases/antenna_cases.py``): a gate with 40 um2 of Metal1 whose
   diode joins only through Metal2, which the kit's deck passes (no marker,
   run by hand) and the check fails at 298.9, and the same gate with the diode
-  on Metal1, which passes. A missing layout, a deck without the text to change
-  and a run that times out fail too.
+  on Metal1, which passes. A missing layout, a deck without the text to
+  change, a run that times out and a missing ``klayout`` fail too.
 
 Trials
 ------
@@ -90,11 +91,13 @@ chain's own stages do not change with these settings). "Layer by layer" is
 Trial  Change                                           Flow's repair              Layer by layer, top
 =====  ===============================================  =========================  ==========================
 --     ``4c1a88f``                                      80 violations at global    58 shapes, worst 323.9
-                                                        route, 18 diodes; 10 and
-                                                        11 diodes after routing
+                                                        route, 18 diodes; 5
+                                                        violations and 11 diodes
+                                                        after routing, 1 in the
+                                                        ECO
 A1     antenna figures in the chain abstract            115 at global route, 28    6 shapes: the tables'
-       (effective gate area), top margin 20% at         diodes; 10 and 17 diodes   ``A_DIN[16]`` at 208.4,
-       global route                                     after routing              ``u_chain2/reference[28]``
+       (effective gate area), top margin 20% at         diodes; 10 violations and  ``A_DIN[16]`` at 208.4,
+       global route                                     17 diodes after routing    ``u_chain2/reference[28]``
                                                                                    at 206.1 (Metal5)
 A2     ``repair_antennas -ratio_margin 10`` after       as A1, the margin round    as A1
        routing                                          added nothing
@@ -103,8 +106,8 @@ A3     own margin diodes after routing and after the    as A1, then 39 and 5    
                                                         routing, none after the    at 206.1 (Metal5)
                                                         ECO
 A4     as A3 with a margin of 20%                       as A1, then 101 margin     no marker
-                                                        diodes after routing, none
-                                                        after the ECO
+                                                        diodes after routing,
+                                                        none after the ECO
 =====  ===============================================  =========================  ==========================
 
 In A2 the checker read the tables' data net at a cumulative 198.18 against

@@ -475,9 +475,12 @@ Step                       Result  Min    Last verdict line
 ``scan-shift-selftest``    PASS    0      scan-shift: FAIL (4 scan flops are on no chain, first u_chain0
 ``antenna``                PASS    18     antenna: PASS (2 layouts, no gate over a limit)
 ``scan-shift``             PASS    8      scan-shift: PASS
+``extra-drc``              PASS    55     extra_drc: PASS (6 windows, 272 rules, no markers)
 =========================  ======  =====  ==============================================================
 
-The ``extra-drc`` step was still running when this was written.
+The run took 109 minutes and its last line read ``20 passed, 0 failed``.
+The ``handoff`` step's 20 checks all passed (its last line is the last
+standalone-constraint check).
 
 Earlier clean-checkout runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
