@@ -23,8 +23,10 @@ registers and four rotators).
 We keep ``HARMONICS = 2``, the nearest to the planned 94,000 cells. The chain
 comes out 17% above the requirements' estimate of 20,000 cells, mostly because
 SG13G2 has no full-adder cell, so every carry-save stage is built from XOR and
-AND-OR gates. The locked size check allows 1.5 times its planned size (40,000
-cells for the chain, 28,000 for the top), so both levels stay well inside it.
+AND-OR gates. Sign-off's size check allows 1.5 times the planned cells of the
+locked limits (20,000 for the chain, 14,000 for the top), that is 30,000 and
+21,000 synthesised cells; the release 1.3 figures against these bars are in
+``runs/metal_1_3.rst``.
 
 The runs for 1 and 3 were made in scratch copies of the checkout and their
 netlists were not kept.
