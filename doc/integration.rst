@@ -275,11 +275,13 @@ Clock            Frequency   Pin                               Use
 
 The insertion delay of ``clk_smp`` is at most 5.1 ns at the slow corner to
 every flop and SRAM, and the trunk report gives the measured figure per tap.
-On the release build (``make trunk-report``, ``runs/closing.rst``) it is
-3.494 to 3.963 ns at slow (mean 3.713 ns) and 1.436 to 1.736 ns at fast, with
-a skew of 0.469 and 0.300 ns over the top and all four chains. ``pclk``
-reaches its registers at 5.257 to 5.416 ns at slow, and every regional gate's
-enable has at least +4.250 ns of setup and +0.817 ns of hold.
+In the release 1.3 trunk report that is handed off (``views/trunk``, from
+``make trunk-report`` on the release build, ``runs/metal_1_3.rst``) it is
+3.515 to 3.995 ns at slow (mean 3.724 ns) and 1.474 to 1.766 ns at fast, with
+a skew of 0.480 and 0.292 ns over the top and all four chains. ``pclk``
+reaches its registers at 5.276 to 5.422 ns at slow, and the worst regional
+gate enable slack is +4.116 ns of setup (canceller gate 3, slow) and +0.829 ns
+of hold (fast).
 The chip must match this insertion in the ADC and baseband clock trees. The
 block's port budgets then count from ``clk_smp`` at its own flops, and they
 hold across the boundary without further margin. The constraints assume a

@@ -211,7 +211,8 @@ Register               Bits     Reset         Field
 ``CHAIN_CONFIG<k>``    10:8     4             LMS step exponent ``mu``
 ``CHAIN_CONFIG<k>``    15:12    10            power window exponent ``n``
 ``CHAIN_POWER<k>``     13:0     0             last power result received from chain k
-``AGC_CODE``           5:0      32            common gain code
+``AGC_CODE``           5:0      32            common gain code; reads the code
+                                                register, as stepped
 ``AGC_LIMITS``         5:0      0             lowest code
 ``AGC_LIMITS``         13:8     63            highest code
 ``AGC_THRESHOLDS``     13:0     0             low power threshold
@@ -227,6 +228,9 @@ Register               Bits     Reset         Field
 ``HIST_BIN<k>[b]``     17:0     (none)        sum of the four lane counts of bin b
 ``HIST_BIN<k>[b]``     31       (none)        a lane count of bin b is at 65535
 =====================  =======  ============  ===========================================
+
+Every field loads at edge 1, the ``clk_smp`` edge after the one at which the
+register block accepts the write (edge 0, as under Gain freeze).
 
 ``ID[11:8]`` numbers the base layout, and ``REVISION`` counts the
 metal-only revisions of that base from 0. Release 1.3 is the first metal
@@ -408,10 +412,11 @@ Outcomes where requests meet
   chain that is not idle ends with ``apb_pslverr`` and returns zero. A
   ``HIST_CLEAR`` write with a bit set for a chain that is not idle ends with
   ``apb_pslverr`` and clears nothing. An accepted clear ends after all 256
-  bins of every selected chain are zero, 266 ``clk_smp`` cycles after the
-  access reaches the register block. A ``HIST_CLEAR`` write with no bit set is
-  accepted and does nothing. A readout takes 16 ``clk_smp`` cycles and a table
-  access 5. Because
+  bins of every selected chain are zero. Counted from edge 0, at which the
+  register block accepts the access, the done register loads at edge 267 for
+  a clear, 17 for a readout and 5 for a table access, and the acknowledge
+  rises one edge later. A ``HIST_CLEAR`` write with no bit set is accepted and
+  does nothing. Because
   APB carries one access at a time, a readout or a start cannot arrive while a
   clear is in progress.
 - **Gain code write while a chain runs.** An ``AGC_CODE`` write while any chain
@@ -433,8 +438,8 @@ Outcomes where requests meet
   exponent hold. Through APB the two never meet. The crossing's four-phase
   handshake passes two synchronizers in each clock domain, so two accepted
   accesses are at least 21 ``clk_smp`` edges apart with ``pclk`` at 50 MHz. A
-  start therefore never waits for a drain, which ends 12 edges after the stop
-  write is accepted, and every restart comes 5 edges after the ``RUN`` write
+  start therefore never waits for a drain, whose last gated edge is 12 edges
+  after the stop write is accepted, and every restart comes 5 edges after the ``RUN`` write
   that starts a chain. A ``CHAIN_CONFIG<k>`` write is accepted at least 26
   edges before a restart or at least 16 edges after it. At the chain's pins
   the value captured at edge 2 of the restarting sample is the one used.
