@@ -1219,9 +1219,8 @@ they differ.
   and B15 are not done and stay open in the README.
 - B3, B8, B9, B10, B15, B16 and M1 to M21 (release 1.3): the runs named in
   the release 1.3 table passed in the clean-checkout build of the release,
-  the top's sign-off and ``make mask-list`` run again in that build after
-  the step fix (``runs/metal_1_3.rst``): both levels' sign-off with ``frozen``,
-  ``goals`` and ``equiv``, ``make mask-list``, ``make spare-check``, ``make
-  abstract-equal``, ``make base-equal`` and the own checks on the 1.3
-  layouts, and the benches with the ``window`` and ``reset_smp`` cases. B1
+  ``b81a2a2``, all 25 steps in one run (``runs/metal_1_3.rst``): both
+  levels' sign-off with ``frozen``, ``goals`` and ``equiv``, ``make
+  mask-list``, ``make spare-check``, ``make abstract-equal``, ``make
+  base-equal`` and the own checks on the 1.3 layouts, and the benches with the ``window`` and ``reset_smp`` cases. B1
   stays open in the README, and so does M5, which no simulation covers.

@@ -15,20 +15,17 @@ those of ``55d75db``.
 Sign-off of 1.3
 ~~~~~~~~~~~~~~~
 
-One ``make signoff SIGNOFF_ARGS=--record`` of ``4a5a6de`` from a clean
+One ``make signoff SIGNOFF_ARGS=--record`` of ``b81a2a2`` from a clean
 checkout, into an empty build folder at ``THREADS=6``, built release 1.2's
 layout from the RTL with ``eco/metal_1_3/rtl.patch`` taken out, found it
 equal to release 1.2's build (``make base-equal``), made the metal revision
-of both levels and ran every step in 144 minutes: 23 of 25 steps passed (the last line read
-``23 passed, 2 failed``). The
-``mask-list`` step had no command of its own and took the top's sign-off
-run, which needs it, so it ran the top's sign-off instead of ``make
-mask-list``, and the top's sign-off step then failed ``rebuilt`` because no
-mask list had been written. ``55d75db`` gives the step its command. In the
-same build, ``make mask-list`` and the top's sign-off (``--record``) were run
-again at ``55d75db`` and passed; the own checks had read the first top run's
-netlists and parasitics, which the second run writes the same. Sign-off was
-not run on the base, which release 1.2 signed off at its own commit.
+of both levels and ran every step in 241 minutes: 25 of 25 steps passed (the
+last line read ``25 passed, 0 failed``). Its design and flow are those of
+``55d75db``; the later commits change documents and the locked planned
+cells, which set sign-off's size bar. Both levels' GDS equal byte for byte
+those of an earlier clean build of ``4a5a6de`` (``runs/metal_1_3.rst``).
+Sign-off was not run on the base, which release 1.2 signed off at its own
+commit.
 
 ==============  ====================  ==============
 Level           ``make signoff``      Checks passed
@@ -41,7 +38,9 @@ Both levels' runs hold ``frozen`` against release 1.2's database (ports,
 pins, pin order, outline, clock tree, base layers, and TopMetal1 and TopVia1
 unchanged), the goals of no cell added, removed, resized or moved and of at
 most 31 (chain) and 16 (top) nets rerouted, and ``equiv`` against a
-synthesis of the 1.3 RTL. ``runs/signoff.csv`` was written anew by that run.
+synthesis of the 1.3 RTL, and ``size`` with at most 1.5 times the planned
+cells (top 14,049 against 21,000, chain 23,385 against 30,000).
+``runs/signoff.csv`` was written anew by that run.
 
 =====================================  ======================  ======================
 Figure                                 1.2                     1.3

@@ -225,6 +225,71 @@ cluster, and the new wires reach the read data repeaters west of it.
 Release build
 -------------
 
+One ``make signoff SIGNOFF_ARGS=--record`` of ``b81a2a2`` from a clean
+checkout, with ``build/`` linked to an empty folder under ``/var/cache`` and
+``THREADS=6``, took 241 minutes: 25 of 25 steps passed (the last line read
+``25 passed, 0 failed``). Its design and flow are those of ``55d75db``; the
+commits after it change documents and the locked planned cells. ``extra-drc``
+ran its six windows side by side in 119 minutes and found no marker. The
+final GDS of both levels have the same SHA-256 as in the earlier run of
+``4a5a6de`` below (top ``d5a80bdf...``, chain ``4fbc3be6...``), and
+``runs/signoff.csv`` came out unchanged. The steps took longer than in that
+run, which ran on another machine (``build-chain`` 53 minutes against 31).
+
+=======================================  =======  =======
+Step                                     Result   Minutes
+=======================================  =======  =======
+``build-chain``                          PASS     53
+``abstract-equal-selftest``              PASS     0
+``signoff-chain``                        PASS     25
+``build-agc``                            PASS     67
+``topmetal2``                            PASS     0
+``utilization``                          PASS     0
+``mask-list``                            PASS     0
+``spare-check``                          PASS     0
+``spare-check-selftest``                 PASS     0
+``mask-list-selftest``                   PASS     0
+``base-equal``                           PASS     0
+``base-equal-selftest``                  PASS     0
+``handoff``                              PASS     7
+``signoff-agc``                          PASS     20
+``flat-timing``                          PASS     1
+``trunk-report``                         PASS     1
+``clock-slew``                           PASS     1
+``four-state``                           PASS     0
+``flat-timing-selftest``                 PASS     1
+``trunk-report-selftest``                PASS     3
+``antenna``                              PASS     34
+``clock-slew-selftest``                  PASS     0
+``scan-shift-selftest``                  PASS     0
+``scan-shift``                           PASS     14
+``extra-drc``                            PASS     119
+=======================================  =======  =======
+
+Size against the planned cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked limits plan 14,000 cells for the top and 20,000 for each chain,
+and sign-off's ``size`` check allows 1.5 times that. ``signoff run ...
+--only lock,size`` on the synthesised netlists of this build, in the working
+checkout (the clean checkout's runs report ``lock`` not applicable, having no
+lock folder to compare with), passed at both levels, and the whole runs of
+the build passed ``size`` as well:
+
+===========  =======  ======  ===========  ===================  ======
+Level        Planned  Bar     Synthesised  Counted by ``size``  Result
+===========  =======  ======  ===========  ===================  ======
+afton_agc    14,000   21,000  14,051       14,049               PASS
+afton_chain  20,000   30,000  23,404       23,385               PASS
+===========  =======  ======  ===========  ===================  ======
+
+``size`` counts the cells without buffers and ties; the top's count leaves
+out the cells inside the chains. ``lock`` found both locked limits files equal
+to the project's copies.
+
+Earlier run of ``4a5a6de``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 One ``make signoff SIGNOFF_ARGS=--record`` of ``4a5a6de`` from a clean
 checkout, with ``build/`` linked to an empty folder under ``/var/cache`` and
 ``THREADS=6``, took 144 minutes: 23 of 25 steps passed (the last line read ``23 passed, 2
@@ -238,8 +303,7 @@ with ``--record`` were run again and passed (last two rows below). The own
 checks had read the netlists and parasitics of the first top run, which the
 second writes the same. The first of those top runs was stopped by the
 kernel's out-of-memory killer, with the extra DRC windows and the own checks
-running beside it, and was started again at ``-j 4``. One clean run of
-``55d75db`` that passes every step in one go is still to be made.
+running beside it, and was started again at ``-j 4``.
 
 =======================================  =======  =======
 Step                                     Result   Minutes
