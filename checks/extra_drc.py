@@ -15,17 +15,24 @@ import klayout.db as kdb
 import klayout.rdb as krdb
 
 KIT_DECK = "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc"
-COMPLETION = "KLayout DRC run for maximum ruleSet completed"
+COMPLETIONS = ("KLayout DRC run for maximum ruleSet completed", "KLayout DRC run for tables")
 RULE_LINE = re.compile(r"^Rule (\S+): (\d+) error\(s\)$")
+EXECUTED_LINE = re.compile(r": Executing rule (\S+)$")
+# The kit's main deck logs these two rules but writes no category for them.
+EXECUTED_WITHOUT_CATEGORY = {"mim.gr", "seal.l"}
 
 
 class CheckError(Exception):
     pass
 
 
+# The kit's main deck includes its rule files and builds most rule names at run time, so its rules are the ones that
+# its log says it executed. Every other deck names its rules in its own text and logs a count for each.
 def deck_rules(deck):
     with open(deck) as handle:
         text = handle.read()
+    if re.search(r"^# %include rule_decks/", text, re.M):
+        return None
     rules = sorted(set(re.findall(r'\.output\("([^"]+)"', text)))
     if not rules:
         raise CheckError(f"no output rules found in {deck}")
@@ -56,6 +63,49 @@ def plan_windows(outline, width, overlap):
         cut = core.enlarged(overlap, overlap)
         windows.append({"index": index, "core": core, "cut": cut, "last": index == count - 1})
     return windows
+
+
+# Around macros, each core is the bounding box of one or more macros grown by the margin, and the cores of macros
+# whose grown boxes meet are joined.
+def plan_macro_windows(layout, cell, pattern, margin, overlap):
+    matcher = re.compile(pattern)
+    targets = [index for index in range(layout.cells()) if matcher.fullmatch(layout.cell(index).name)]
+    if not targets:
+        raise CheckError(f"no cell matches {pattern}")
+    inner = set()
+    for index in targets:
+        inner.update(layout.cell(index).called_cells())
+    targets = [index for index in targets if index not in inner]
+    boxes = []
+    iterator = cell.begin_instances_rec()
+    iterator.targets = targets
+    while not iterator.at_end():
+        child = iterator.inst_cell()
+        boxes.append(child.bbox().transformed(iterator.trans() * iterator.inst_trans()).enlarged(margin, margin))
+        iterator.next()
+    if not boxes:
+        raise CheckError(f"no instance of a cell that matches {pattern}")
+    count = len(boxes)
+    joined = True
+    while joined:
+        joined = False
+        for first in range(len(boxes)):
+            for second in range(first + 1, len(boxes)):
+                if boxes[first].overlaps(boxes[second]) or boxes[first].touches(boxes[second]):
+                    boxes[first] = boxes[first] + boxes[second]
+                    del boxes[second]
+                    joined = True
+                    break
+            if joined:
+                break
+    boxes.sort(key=lambda box: (box.left, box.bottom))
+    outline = cell.bbox()
+    windows = []
+    for index, core in enumerate(boxes):
+        core = core & outline
+        cut = core.enlarged(overlap, overlap) & outline
+        windows.append({"index": index, "core": core, "cut": cut, "last": True})
+    return windows, count
 
 
 def cut_windows(layout, cell, windows, folder):
@@ -159,6 +209,7 @@ def read_window(window, rules, dbu):
         raise CheckError(f"unreadable report {window['report']} ({error})")
 
     logged = {}
+    executed = []
     completed = False
     with open(window["stdout"], errors="replace") as stdout:
         for line in stdout:
@@ -168,21 +219,36 @@ def read_window(window, rules, dbu):
             match = RULE_LINE.match(line)
             if match:
                 logged[match.group(1)] = logged.get(match.group(1), 0) + int(match.group(2))
-            if COMPLETION in line:
+            match = EXECUTED_LINE.search(line)
+            if match:
+                executed.append(match.group(1))
+            if any(completion in line for completion in COMPLETIONS):
                 completed = True
     if not completed:
         raise CheckError(f"no completion line in {window['stdout']}")
 
     categories = {category.rdb_id(): category.name() for category in database.each_category()}
-    missing = [rule for rule in rules if rule not in categories.values() or rule not in logged]
-    if missing:
-        raise CheckError(f"{len(missing)} rules of the deck missing from the report or log, first {missing[0]}")
+    if rules is None:
+        if not executed:
+            raise CheckError(f"no rule executed in {window['stdout']}")
+        named = {name.lower() for name in categories.values()}
+        missing = [rule for rule in executed if rule.lower() not in named and rule.lower() not in EXECUTED_WITHOUT_CATEGORY]
+        if missing:
+            raise CheckError(f"{len(missing)} executed rules missing from the report, first {missing[0]}")
+        window["rules"] = sorted(set(executed))
+    else:
+        missing = [rule for rule in rules if rule not in categories.values() or rule not in logged]
+        if missing:
+            raise CheckError(f"{len(missing)} rules of the deck missing from the report or log, first {missing[0]}")
+        window["rules"] = rules
 
     # MARKER PLACES
     # A marker counts in the window whose core holds its centre. A marker that reaches the cut line and into the core
     # counts as well, because its true extent is not known in this window.
     core = window["core"]
     cut = window["cut"]
+    if rules is None:
+        logged = None
     markers = []
     found = {}
     for item in database.each_item():
@@ -201,14 +267,17 @@ def read_window(window, rules, dbu):
         for box in boxes:
             local += box
         box = local.to_itype(dbu)
-        centre = box.left + box.right
-        inside = 2 * core.left <= centre and (centre < 2 * core.right or (window["last"] and centre <= 2 * core.right))
-        reaches = box.left <= cut.left or box.right >= cut.right
-        overlaps = box.right > core.left and box.left < core.right
+        centre_x = box.left + box.right
+        centre_y = box.bottom + box.top
+        inside = (2 * core.left <= centre_x
+                  and (centre_x < 2 * core.right or (window["last"] and centre_x <= 2 * core.right))
+                  and 2 * core.bottom <= centre_y <= 2 * core.top)
+        reaches = box.left <= cut.left or box.right >= cut.right or box.bottom <= cut.bottom or box.top >= cut.top
+        overlaps = box.right > core.left and box.left < core.right and box.top > core.bottom and box.bottom < core.top
         place = "core" if inside else ("cut" if reaches and overlaps else "overlap")
         markers.append({"rule": rule, "box": box, "place": place})
-    for rule in set(found) | set(logged):
-        if found.get(rule, 0) != logged.get(rule, 0):
+    for rule in set(found) | set(logged or {}):
+        if logged is not None and found.get(rule, 0) != logged.get(rule, 0):
             raise CheckError(f"{rule}: {found.get(rule, 0)} markers in the report and {logged.get(rule, 0)} in the log")
     return markers
 
@@ -230,9 +299,14 @@ def write_report(path, arguments, outline, dbu, rules, windows, counted, failure
         report.write(f"outline {um(outline.left):.3f} {um(outline.bottom):.3f} {um(outline.right):.3f} "
                      f"{um(outline.top):.3f} um\n")
         report.write(f"deck {arguments.deck}, {len(rules)} rules, flat mode\n")
-        core_width = um(windows[0]["core"].width())
-        report.write(f"{len(windows)} windows, cores of {core_width:.3f} um, overlap {arguments.overlap:.1f} um, "
-                     f"{arguments.jobs} jobs, time-out {arguments.timeout} s\n\n")
+        if arguments.macros:
+            report.write(f"{len(windows)} windows around the instances of {arguments.macros}, margin "
+                         f"{arguments.margin:.1f} um, overlap {arguments.overlap:.1f} um, "
+                         f"{arguments.jobs} jobs, time-out {arguments.timeout} s\n\n")
+        else:
+            core_width = um(windows[0]["core"].width())
+            report.write(f"{len(windows)} windows, cores of {core_width:.3f} um, overlap {arguments.overlap:.1f} um, "
+                         f"{arguments.jobs} jobs, time-out {arguments.timeout} s\n\n")
 
         report.write("WINDOWS\n")
         report.write(f"{'window':>6} {'core x0':>10} {'core x1':>10} {'cut x0':>10} {'cut x1':>10} {'time s':>8} "
@@ -245,6 +319,13 @@ def write_report(path, arguments, outline, dbu, rules, windows, counted, failure
             report.write(f"{window['index']:>6} {um(window['core'].left):>10.3f} {um(window['core'].right):>10.3f} "
                          f"{um(window['cut'].left):>10.3f} {um(window['cut'].right):>10.3f} {seconds:>8} "
                          f"{len(markers):>8} {in_core:>8} {at_cut:>8}  {window.get('error', 'done')}\n")
+
+        if arguments.macros:
+            report.write("\nWINDOW HEIGHTS\n")
+            report.write(f"{'window':>6} {'core y0':>10} {'core y1':>10} {'cut y0':>10} {'cut y1':>10}\n")
+            for window in windows:
+                report.write(f"{window['index']:>6} {um(window['core'].bottom):>10.3f} {um(window['core'].top):>10.3f} "
+                             f"{um(window['cut'].bottom):>10.3f} {um(window['cut'].top):>10.3f}\n")
 
         # Markers in an overlap are listed apart. Each one is either counted by the neighboring window or comes from a
         # shape cut at the window edge.
@@ -286,11 +367,15 @@ def main():
     parser.add_argument("--deck", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), KIT_DECK))
     parser.add_argument("--klayout", default="klayout")
     parser.add_argument("--top", default="")
+    parser.add_argument("--macros", default="", help="windows around the instances of the cells that match")
+    parser.add_argument("--margin", type=float, default=10.0, help="um around each macro")
+    parser.add_argument("--name", default="extra_drc", help="name of the verdict line and report")
     parser.add_argument("gds")
     arguments = parser.parse_args()
+    name = arguments.name
     os.makedirs(arguments.out, exist_ok=True)
     folder = os.path.abspath(arguments.out)
-    report_path = os.path.join(folder, "extra_drc.txt")
+    report_path = os.path.join(folder, f"{name}.txt")
     if os.path.exists(report_path):
         os.remove(report_path)
 
@@ -302,8 +387,8 @@ def main():
             raise CheckError(f"deck {arguments.deck} does not exist")
         if shutil.which(arguments.klayout) is None:
             raise CheckError(f"{arguments.klayout} is not on the path")
-        if arguments.jobs < 1 or arguments.window <= 0 or arguments.overlap < 0:
-            raise CheckError("jobs, window and overlap must be positive")
+        if arguments.jobs < 1 or arguments.window <= 0 or arguments.overlap < 0 or arguments.margin < 0:
+            raise CheckError("jobs, window, overlap and margin must be positive")
         rules = deck_rules(arguments.deck)
         layout = kdb.Layout()
         layout.read(arguments.gds)
@@ -312,23 +397,31 @@ def main():
         if outline.empty():
             raise CheckError(f"top cell {cell.name} is empty")
         dbu = layout.dbu
-        windows = plan_windows(outline, round(arguments.window / dbu), round(arguments.overlap / dbu))
+        if arguments.macros:
+            windows, macros = plan_macro_windows(layout, cell, arguments.macros, round(arguments.margin / dbu),
+                                                 round(arguments.overlap / dbu))
+        else:
+            windows = plan_windows(outline, round(arguments.window / dbu), round(arguments.overlap / dbu))
         cut_windows(layout, cell, windows, folder)
         del layout
     except Exception as error:
-        print(f"extra_drc: FAIL (cannot run: {error})")
+        print(f"{name}: FAIL (cannot run: {error})")
         return 1
-    print(f"extra_drc: {arguments.gds}, {len(windows)} windows, {len(rules)} rules", flush=True)
+    if arguments.macros:
+        print(f"{name}: {arguments.gds}, {macros} macros in {len(windows)} windows", flush=True)
+    else:
+        print(f"{name}: {arguments.gds}, {len(windows)} windows, "
+              f"{len(rules) if rules is not None else 'the executed'} rules", flush=True)
 
     # The deck runs are in their own sessions, so a stopped check must end them itself.
     runner = Runner(arguments.klayout, os.path.abspath(arguments.deck), arguments.timeout)
-    signal.signal(signal.SIGTERM, lambda number, frame: sys.exit(f"extra_drc: FAIL (stopped by signal {number})"))
+    signal.signal(signal.SIGTERM, lambda number, frame: sys.exit(f"{name}: FAIL (stopped by signal {number})"))
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         try:
             futures = [pool.submit(runner.run, window, folder) for window in windows]
             for future in concurrent.futures.as_completed(futures):
                 window = future.result()
-                print(f"extra_drc: window {window['index']} ended after {window['seconds']:.0f} s", flush=True)
+                print(f"{name}: window {window['index']} ended after {window['seconds']:.0f} s", flush=True)
         finally:
             runner.stop()
 
@@ -339,18 +432,20 @@ def main():
         except Exception as error:
             window["error"] = str(error)
             failures.append(f"window {window['index']}: {error}")
+    if rules is None:
+        rules = sorted(set(rule for window in windows for rule in window.get("rules", [])))
     counted = count_markers(windows)
     total = sum(sum(row) for row in counted.values())
     if total:
         failures.insert(0, f"{total} markers: " + ", ".join(f"{rule} {sum(counted[rule])}" for rule in sorted(counted)))
     write_report(report_path, arguments, outline, dbu, rules, windows, counted, failures)
-    print(f"extra_drc: report {report_path}")
+    print(f"{name}: report {report_path}")
     if failures:
-        print(f"extra_drc: FAIL ({'; '.join(failures)})")
+        print(f"{name}: FAIL ({'; '.join(failures)})")
         return 1
     for window in windows:
         os.remove(window["gds"])
-    print(f"extra_drc: PASS ({len(windows)} windows, {len(rules)} rules, no markers)")
+    print(f"{name}: PASS ({len(windows)} windows, {len(rules)} rules, no markers)")
     return 0
 
 

@@ -12,8 +12,16 @@ EXTRA_DRC_CASES := tests/cases/extra_drc_bad.gds tests/cases/extra_drc_edges.gds
 ANTENNA_GDS ?= build/afton_agc/final.gds build/afton_chain/final.gds
 ANTENNA_OUT ?= build/checks/antenna
 ANTENNA_CASES := tests/cases/antenna_early_diode.gds tests/cases/antenna_late_diode.gds
+MACRO_DRC_GDS ?= build/afton_chain/final.gds build/afton_agc/final.gds
+MACRO_DRC_JOBS ?= 6
+MACRO_DRC_OUT ?= build/checks/macro_drc
+MACRO_DRC_CASES := tests/cases/macro_drc_abutted.gds tests/cases/macro_drc_spaced.gds
+KIT_DRC_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+MACRO_DRC_DECK_main := $(KIT_DRC_DIR)/ihp-sg13g2.drc
+MACRO_DRC_DECK_extra := $(KIT_DRC_DIR)/rule_decks/sg13g2_maximal.drc
 
-.PHONY: topmetal2 topmetal2-selftest utilization utilization-selftest extra-drc extra-drc-selftest antenna antenna-selftest
+.PHONY: topmetal2 topmetal2-selftest utilization utilization-selftest extra-drc extra-drc-selftest antenna antenna-selftest \
+	macro-drc macro-drc-selftest
 
 # A run that ends without its verdict line (a crash, a killed tool) is a failure too.
 layout_verdict = status=$${PIPESTATUS[0]}; \
@@ -146,3 +154,39 @@ antenna-selftest: $(ANTENNA_CASES)
 	grep -F 'antenna: FAIL (cannot run: build/checks/antenna/selftest/no_klayout not found)' \
 		build/checks/antenna/selftest/no_klayout.log
 	echo "antenna refused every bad layout and deck as expected"
+
+# MACRO DRC
+# Sign-off reads the kit's SRAMs as black boxes, so no rule there sees the shapes inside an SRAM against those of a
+# neighbouring SRAM or of the cells and wires around it. Both kit decks run flat on windows of 10 um around every SRAM
+# of both levels, the top's in its chains too, and every run must pass.
+macro_drc_run = $(LAYOUT_PYTHON) checks/extra_drc.py --name macro_drc --macros 'RM_IHPSG13_.*' --margin 10 --overlap 20 \
+	--jobs $(MACRO_DRC_JOBS) --deck $(MACRO_DRC_DECK_$(2)) --out $(MACRO_DRC_OUT)/$(1)_$(2) $(3) \
+	> $(MACRO_DRC_OUT)/$(1)_$(2).log 2>&1; \
+	tail -n 1 $(MACRO_DRC_OUT)/$(1)_$(2).log | sed 's/^/$(1) $(2): /'; \
+	tail -n 1 $(MACRO_DRC_OUT)/$(1)_$(2).log | grep -q '^macro_drc: PASS' || failed="$$failed $(1)_$(2)";
+
+macro-drc:
+	mkdir -p $(MACRO_DRC_OUT)
+	@failed=""; \
+	$(foreach gds,$(MACRO_DRC_GDS),$(foreach deck,main extra,$(call macro_drc_run,$(notdir $(patsubst %/,%,$(dir $(gds)))),$(deck),$(gds)))) \
+	if [ -n "$$failed" ]; then echo "macro_drc: FAIL ($$failed )"; exit 1; fi; \
+	echo "macro_drc: PASS ($(words $(MACRO_DRC_GDS)) layouts, main and extra decks, no markers)"
+
+$(MACRO_DRC_CASES) &: tests/cases/macro_drc_cases.py
+	$(LAYOUT_PYTHON) tests/cases/macro_drc_cases.py tests/cases
+
+# The abutted case breaks M2.b and NW.b1 between the two macros of each of its two pairs, and the spaced case is clean.
+# A layout without a macro must fail.
+macro_drc_selftest = $(LAYOUT_PYTHON) checks/extra_drc.py --name macro_drc --macros 'RM_IHPSG13_.*' --jobs 2 \
+	--deck $(MACRO_DRC_DECK_main) --out build/checks/macro_drc/selftest/$(1) $(2) > build/checks/macro_drc/selftest/$(1).log 2>&1
+
+macro-drc-selftest: $(MACRO_DRC_CASES) $(EXTRA_DRC_CASES)
+	mkdir -p build/checks/macro_drc/selftest
+	if $(call macro_drc_selftest,abutted,tests/cases/macro_drc_abutted.gds); then echo "macro_drc passed the abutted macros"; exit 1; fi
+	grep -F 'macro_drc: FAIL (4 markers: M2.b 2, NW.b1 2)' build/checks/macro_drc/selftest/abutted.log
+	grep -F '4 macros in 2 windows' build/checks/macro_drc/selftest/abutted.log
+	$(call macro_drc_selftest,spaced,tests/cases/macro_drc_spaced.gds) || { echo "macro_drc failed the spaced macros"; exit 1; }
+	grep -F 'macro_drc: PASS (2 windows, ' build/checks/macro_drc/selftest/spaced.log
+	if $(call macro_drc_selftest,no_macro,tests/cases/extra_drc_edges.gds); then echo "macro_drc passed a layout without macros"; exit 1; fi
+	grep -F 'macro_drc: FAIL (cannot run: no cell matches' build/checks/macro_drc/selftest/no_macro.log
+	echo "macro_drc refused the abutted macros and the layout without macros as expected"
