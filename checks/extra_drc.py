@@ -76,36 +76,73 @@ def plan_macro_windows(layout, cell, pattern, margin, overlap):
     for index in targets:
         inner.update(layout.cell(index).called_cells())
     targets = [index for index in targets if index not in inner]
-    boxes = []
+    groups = []
     iterator = cell.begin_instances_rec()
     iterator.targets = targets
     while not iterator.at_end():
         child = iterator.inst_cell()
-        boxes.append(child.bbox().transformed(iterator.trans() * iterator.inst_trans()).enlarged(margin, margin))
+        transformation = iterator.trans() * iterator.inst_trans()
+        box = child.bbox().transformed(transformation).enlarged(margin, margin)
+        groups.append({"box": box, "macros": [(child.cell_index(), transformation)]})
         iterator.next()
-    if not boxes:
+    if not groups:
         raise CheckError(f"no instance of a cell that matches {pattern}")
-    count = len(boxes)
+    count = len(groups)
     joined = True
     while joined:
         joined = False
-        for first in range(len(boxes)):
-            for second in range(first + 1, len(boxes)):
-                if boxes[first].overlaps(boxes[second]) or boxes[first].touches(boxes[second]):
-                    boxes[first] = boxes[first] + boxes[second]
-                    del boxes[second]
+        for first in range(len(groups)):
+            for second in range(first + 1, len(groups)):
+                if groups[first]["box"].overlaps(groups[second]["box"]) or groups[first]["box"].touches(groups[second]["box"]):
+                    groups[first]["box"] += groups[second]["box"]
+                    groups[first]["macros"] += groups[second]["macros"]
+                    del groups[second]
                     joined = True
                     break
             if joined:
                 break
-    boxes.sort(key=lambda box: (box.left, box.bottom))
+    groups.sort(key=lambda group: (group["box"].left, group["box"].bottom))
     outline = cell.bbox()
     windows = []
-    for index, core in enumerate(boxes):
-        core = core & outline
+    for index, group in enumerate(groups):
+        core = group["box"] & outline
         cut = core.enlarged(overlap, overlap) & outline
-        windows.append({"index": index, "core": core, "cut": cut, "last": True})
+        windows.append({"index": index, "core": core, "cut": cut, "last": True, "macros": group["macros"]})
     return windows, count
+
+
+# A kit macro's own markers are the ones that the deck finds in it alone. Each macro is written alone and run as a
+# window of its own, and a marker of a placed window that is one of them, moved with the instance, is listed apart.
+def alone_windows(layout, windows, folder):
+    masters = sorted({index for window in windows for index, _ in window["macros"]})
+    options = kdb.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    alone = []
+    for number, index in enumerate(masters):
+        macro = layout.cell(index)
+        top = layout.create_cell(f"{macro.name}_alone")
+        top.insert(kdb.CellInstArray(index, kdb.Trans()))
+        box = top.bbox()
+        window = {"index": f"alone{number}", "master": index, "core": box, "cut": box, "last": True,
+                  "cell": top.name, "gds": os.path.join(folder, f"alone{number}.gds")}
+        options.clear_cells()
+        options.select_cell(top.cell_index())
+        layout.write(window["gds"], options)
+        alone.append(window)
+    return alone
+
+
+def own_markers(alone, windows):
+    for window in windows:
+        own = set()
+        for index, transformation in window.get("macros", []):
+            for reference in alone:
+                if reference["master"] == index:
+                    for marker in reference.get("markers", []):
+                        own.add((marker["rule"], marker["box"].transformed(transformation)))
+        for marker in window.get("markers", []):
+            if marker["place"] != "overlap" and (marker["rule"], marker["box"]) in own:
+                marker["place"] = "macro"
 
 
 def cut_windows(layout, cell, windows, folder):
@@ -287,12 +324,12 @@ def count_markers(windows):
     counted = {}
     for window in windows:
         for marker in window.get("markers", []):
-            if marker["place"] != "overlap":
+            if marker["place"] not in ("overlap", "macro"):
                 counted.setdefault(marker["rule"], [0] * len(windows))[window["index"]] += 1
     return counted
 
 
-def write_report(path, arguments, outline, dbu, rules, windows, counted, failures):
+def write_report(path, arguments, outline, dbu, rules, windows, alone, counted, failures):
     um = lambda value: value * dbu
     with open(path, "w") as report:
         report.write(f"layout {os.path.abspath(arguments.gds)}\n")
@@ -327,21 +364,35 @@ def write_report(path, arguments, outline, dbu, rules, windows, counted, failure
                 report.write(f"{window['index']:>6} {um(window['core'].bottom):>10.3f} {um(window['core'].top):>10.3f} "
                              f"{um(window['cut'].bottom):>10.3f} {um(window['cut'].top):>10.3f}\n")
 
+        if alone:
+            report.write("\nMACROS ALONE (the markers of each macro by itself)\n")
+            for window in alone:
+                found = {}
+                for marker in window.get("markers", []):
+                    found[marker["rule"]] = found.get(marker["rule"], 0) + 1
+                seconds = f"{window['seconds']:.0f}" if "seconds" in window else "-"
+                listed = ", ".join(f"{rule} {found[rule]}" for rule in sorted(found)) or "none"
+                report.write(f"{window['cell']}: {seconds} s, {window.get('error', 'done')}, markers: {listed}\n")
+
         # Markers in an overlap are listed apart. Each one is either counted by the neighboring window or comes from a
-        # shape cut at the window edge.
+        # shape cut at the window edge. So are the markers that a macro has alone.
         overlap = {}
+        own = {}
         for window in windows:
             for marker in window.get("markers", []):
                 if marker["place"] == "overlap":
                     overlap[marker["rule"]] = overlap.get(marker["rule"], 0) + 1
-        report.write("\nRULES (markers counted per window, and markers in an overlap, which are not counted)\n")
+                if marker["place"] == "macro":
+                    own[marker["rule"]] = own.get(marker["rule"], 0) + 1
+        report.write("\nRULES (markers counted per window, and markers in an overlap or of a macro alone, which are not "
+                     "counted)\n")
         report.write(f"{'rule':<22} {'total':>6}  " + " ".join(f"{'w' + str(w['index']):>5}" for w in windows)
-                     + f"  {'overlap':>7}\n")
-        for rule in sorted(set(counted) | set(overlap)):
+                     + f"  {'overlap':>7}  {'macro':>7}\n")
+        for rule in sorted(set(counted) | set(overlap) | set(own)):
             row = counted.get(rule, [0] * len(windows))
             report.write(f"{rule:<22} {sum(row):>6}  " + " ".join(f"{count:>5}" for count in row)
-                         + f"  {overlap.get(rule, 0):>7}\n")
-        clean = [rule for rule in rules if rule not in counted and rule not in overlap]
+                         + f"  {overlap.get(rule, 0):>7}  {own.get(rule, 0):>7}\n")
+        clean = [rule for rule in rules if rule not in counted and rule not in overlap and rule not in own]
         report.write(f"{len(clean)} rules without a marker:\n")
         for start in range(0, len(clean), 8):
             report.write("  " + " ".join(f"{rule:<16}" for rule in clean[start:start + 8]).rstrip() + "\n")
@@ -349,7 +400,7 @@ def write_report(path, arguments, outline, dbu, rules, windows, counted, failure
         report.write("\nMARKERS (counted)\n")
         for window in windows:
             for marker in window.get("markers", []):
-                if marker["place"] == "overlap":
+                if marker["place"] in ("overlap", "macro"):
                     continue
                 box = marker["box"]
                 report.write(f"{marker['rule']:<22} window {window['index']} {marker['place']:<5} "
@@ -403,6 +454,7 @@ def main():
         else:
             windows = plan_windows(outline, round(arguments.window / dbu), round(arguments.overlap / dbu))
         cut_windows(layout, cell, windows, folder)
+        alone = alone_windows(layout, windows, folder) if arguments.macros else []
         del layout
     except Exception as error:
         print(f"{name}: FAIL (cannot run: {error})")
@@ -418,7 +470,7 @@ def main():
     signal.signal(signal.SIGTERM, lambda number, frame: sys.exit(f"{name}: FAIL (stopped by signal {number})"))
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         try:
-            futures = [pool.submit(runner.run, window, folder) for window in windows]
+            futures = [pool.submit(runner.run, window, folder) for window in alone + windows]
             for future in concurrent.futures.as_completed(futures):
                 window = future.result()
                 print(f"{name}: window {window['index']} ended after {window['seconds']:.0f} s", flush=True)
@@ -426,26 +478,32 @@ def main():
             runner.stop()
 
     failures = []
-    for window in windows:
+    for window in alone + windows:
         try:
             window["markers"] = read_window(window, rules, dbu)
         except Exception as error:
             window["error"] = str(error)
             failures.append(f"window {window['index']}: {error}")
+    own_markers(alone, windows)
+    own = sum(1 for window in windows for marker in window.get("markers", []) if marker["place"] == "macro")
     if rules is None:
         rules = sorted(set(rule for window in windows for rule in window.get("rules", [])))
     counted = count_markers(windows)
     total = sum(sum(row) for row in counted.values())
     if total:
         failures.insert(0, f"{total} markers: " + ", ".join(f"{rule} {sum(counted[rule])}" for rule in sorted(counted)))
-    write_report(report_path, arguments, outline, dbu, rules, windows, counted, failures)
+    write_report(report_path, arguments, outline, dbu, rules, windows, alone, counted, failures)
     print(f"{name}: report {report_path}")
     if failures:
         print(f"{name}: FAIL ({'; '.join(failures)})")
         return 1
-    for window in windows:
+    for window in alone + windows:
         os.remove(window["gds"])
-    print(f"{name}: PASS ({len(windows)} windows, {len(rules)} rules, no markers)")
+    if alone:
+        print(f"{name}: PASS ({len(windows)} windows, {len(rules)} rules, no markers; {own} markers of the "
+              f"{len(alone)} macros alone not counted)")
+    else:
+        print(f"{name}: PASS ({len(windows)} windows, {len(rules)} rules, no markers)")
     return 0
 
 

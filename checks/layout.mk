@@ -176,7 +176,7 @@ $(MACRO_DRC_CASES) &: tests/cases/macro_drc_cases.py
 	$(LAYOUT_PYTHON) tests/cases/macro_drc_cases.py tests/cases
 
 # The abutted case breaks M2.b and NW.b1 between the two macros of each of its two pairs, and the spaced case is clean.
-# A layout without a macro must fail.
+# In both, each macro breaks M2.a by itself, which is not counted. A layout without a macro must fail.
 macro_drc_selftest = $(LAYOUT_PYTHON) checks/extra_drc.py --name macro_drc --macros 'RM_IHPSG13_.*' --jobs 2 \
 	--deck $(MACRO_DRC_DECK_main) --out build/checks/macro_drc/selftest/$(1) $(2) > build/checks/macro_drc/selftest/$(1).log 2>&1
 
@@ -186,7 +186,8 @@ macro-drc-selftest: $(MACRO_DRC_CASES) $(EXTRA_DRC_CASES)
 	grep -F 'macro_drc: FAIL (4 markers: M2.b 2, NW.b1 2)' build/checks/macro_drc/selftest/abutted.log
 	grep -F '4 macros in 2 windows' build/checks/macro_drc/selftest/abutted.log
 	$(call macro_drc_selftest,spaced,tests/cases/macro_drc_spaced.gds) || { echo "macro_drc failed the spaced macros"; exit 1; }
-	grep -F 'macro_drc: PASS (2 windows, ' build/checks/macro_drc/selftest/spaced.log
+	grep -F 'macro_drc: PASS (2 windows, 588 rules, no markers; 4 markers of the 1 macros alone not counted)' \
+		build/checks/macro_drc/selftest/spaced.log
 	if $(call macro_drc_selftest,no_macro,tests/cases/extra_drc_edges.gds); then echo "macro_drc passed a layout without macros"; exit 1; fi
 	grep -F 'macro_drc: FAIL (cannot run: no cell matches' build/checks/macro_drc/selftest/no_macro.log
 	echo "macro_drc refused the abutted macros and the layout without macros as expected"

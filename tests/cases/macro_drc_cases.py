@@ -16,10 +16,12 @@ def box(cell, layer, x0, y0, x1, y1):
 
 # MACRO
 # Like the kit's SRAM, the macro's NWell reaches the edge opposite its pins and its Metal2 stops 0.03 um short of it.
+# A Metal2 line of 0.1 um breaks M2.a in the macro alone, which the check must not count.
 def macro(layout):
     cell = layout.create_cell("RM_IHPSG13_CASE_MACRO")
     box(cell, layout.layer(*NWELL), 0.5, 0.5, 3.5, MACRO_HEIGHT)
     box(cell, layout.layer(*METAL2), 1.0, 2.5, 3.0, MACRO_HEIGHT - 0.03)
+    box(cell, layout.layer(*METAL2), 1.0, 1.0, 3.0, 1.1)
     return cell
 
 
