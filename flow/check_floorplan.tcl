@@ -72,6 +72,7 @@ if {$design eq "afton_chain"} {
   check [expr {[llength $srams] == 4}] "four histogram SRAMs ([llength $srams] found)"
   set expected {R0 MX R0 MX}
   set previous -1
+  set previous_top -1
   foreach name $srams orientation $expected {
     if {$name eq ""} {
       continue
@@ -81,7 +82,12 @@ if {$design eq "afton_chain"} {
     check [expr {[$inst getOrient] eq $orientation}] "$name is [$inst getOrient], expected $orientation"
     check [expr {[$box xMin] == [$core xMin]}] "$name stands on the west edge of the core"
     check [expr {[$box yMin] > $previous}] "$name lies north of the bank before it"
+    if {$orientation eq "MX"} {
+      set gap [expr {[microns [$box yMin]] - [microns $previous_top]}]
+      check [expr {$gap >= $sram_pair_gap - 0.0005}] [format "%s stands %.3f um from the bank below it, at least %.2f" $name $gap $sram_pair_gap]
+    }
     set previous [$box yMin]
+    set previous_top [$box yMax]
   }
 } else {
   check [expr {$chains eq {u_chain0 u_chain1 u_chain2 u_chain3}}] "four chains u_chain0 to u_chain3"

@@ -61,16 +61,19 @@ set srams {}
 foreach name [lsort -dictionary $names] {
   lappend srams [$block findInst $name]
 }
+
+# The SRAM's NWell and Metal4 reach the edge opposite its pins, and its Metal2 comes within 0.03 um of it, so two banks
+# back to back keep a gap between them. Abutted, their NWells and Metal2 break NW.b and M2.b of the kit's deck.
 set sram_height [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getHeight]]
-set channel [expr {($core_height - 4 * $sram_height) / 4}]
+set channel [expr {($core_height - 4 * $sram_height - 2 * $sram_pair_gap) / 4}]
 set x [expr {$core_margin_x}]
 set y0 [expr {$core_margin_y + round($channel / $row_height) * $row_height}]
-set y2 [expr {$core_margin_y + round((3 * $channel + 2 * $sram_height) / $row_height) * $row_height}]
+set y2 [expr {$core_margin_y + round((3 * $channel + 2 * $sram_height + $sram_pair_gap) / $row_height) * $row_height}]
 set column [list \
   [list $y0 R0] \
-  [list [expr {$y0 + $sram_height}] MX] \
+  [list [expr {$y0 + $sram_height + $sram_pair_gap}] MX] \
   [list $y2 R0] \
-  [list [expr {$y2 + $sram_height}] MX]]
+  [list [expr {$y2 + $sram_height + $sram_pair_gap}] MX]]
 foreach inst $srams place $column {
   lassign $place y orientation
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -78,7 +81,8 @@ foreach inst $srams place $column {
   puts [format "%s at %.2f %.2f %s" [$inst getName] $x $y $orientation]
 }
 puts [format "channels bottom %.2f middle %.2f top %.2f um" \
-  [expr {$y0 - $core_margin_y}] [expr {$y2 - $y0 - 2 * $sram_height}] [expr {$die_height - $core_margin_y - $y2 - 2 * $sram_height}]]
+  [expr {$y0 - $core_margin_y}] [expr {$y2 - $y0 - 2 * $sram_height - $sram_pair_gap}] \
+  [expr {$die_height - $core_margin_y - $y2 - 2 * $sram_height - $sram_pair_gap}]]
 
 # KEEP-OUTS
 # Placement blockages over each SRAM and its halo keep global placement out as well as the cut rows keep out
