@@ -49,6 +49,35 @@ proc register_groups {clock} {
   return $groups
 }
 
+# Registers on an inner net of the tree can stand far apart, on both sides of an SRAM pair, and one buffer in their
+# middle would be legalized beside one of them and drive the others over a long wire. They are split into sets
+# within one cluster diameter of each set's first register, and each set gets a buffer of its own.
+proc nearby_sets {pins diameter} {
+  set limit [ord::microns_to_dbu $diameter]
+  set sets {}
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set index 0
+    foreach entry $sets {
+      lassign $entry first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $limit} {
+        break
+      }
+      incr index
+    }
+    if {$index == [llength $sets]} {
+      lappend sets [list $x $y {}]
+    }
+    set entry [lindex $sets $index]
+    lset sets $index 2 [concat [lindex $entry 2] [list [get_full_name $pin]]]
+  }
+  set result {}
+  foreach entry $sets {
+    lappend result [lindex $entry 2]
+  }
+  return $result
+}
+
 set leaf_index 0
 foreach clock {clk_histogram} {
   for {set round 0} {$round < 6} {incr round} {
@@ -83,30 +112,29 @@ foreach clock {clk_histogram} {
         }
       }
       if {$registers_only && $driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
-        set loads [list "[[$driver getInst] getName]/A"]
+        set load_sets [list [list "[[$driver getInst] getName]/A"]]
       } else {
-        set loads {}
-        foreach pin [dict get $groups $net] {
-          lappend loads [get_full_name $pin]
+        set load_sets [nearby_sets [dict get $groups $net] $clock_cluster_diameter]
+      }
+      foreach loads $load_sets {
+        set buffer_name clock_leaf_[incr leaf_index]
+        insert_buffer -buffer_cell $clock_pad_buffer -load_pins $loads -buffer_name $buffer_name \
+          -net_name ${buffer_name}_net
+        # insert_buffer leaves the buffer at the old net's driver, from where it drove its loads over long wires at
+        # up to 0.535 ns of slew, so it is moved to the middle of its loads
+        set first [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]
+        set buffer [[[$first getNet] getFirstOutput] getInst]
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+          lassign [[[sta::sta_to_db_pin [get_pins $load]] getInst] getLocation] load_x load_y
+          incr sum_x $load_x
+          incr sum_y $load_y
         }
+        $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+        $buffer setPlacementStatus PLACED
+        incr delayed
       }
-      set buffer_name clock_leaf_[incr leaf_index]
-      insert_buffer -buffer_cell $clock_pad_buffer -load_pins $loads -buffer_name $buffer_name \
-        -net_name ${buffer_name}_net
-      # insert_buffer leaves the buffer at the old net's driver, from where it drove its loads over long wires at up
-      # to 0.535 ns of slew, so it is moved to the middle of its loads
-      set first [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]
-      set buffer [[[$first getNet] getFirstOutput] getInst]
-      set sum_x 0
-      set sum_y 0
-      foreach load $loads {
-        lassign [[[sta::sta_to_db_pin [get_pins $load]] getInst] getLocation] load_x load_y
-        incr sum_x $load_x
-        incr sum_y $load_y
-      }
-      $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-      $buffer setPlacementStatus PLACED
-      incr delayed
     }
     puts "$clock: $delayed groups delayed by a buffer"
     if {$delayed == 0} {
