@@ -7,13 +7,6 @@ SHELL := /bin/bash
 -include checks/layout.mk
 -include checks/spares.mk
 -include flow/eco.mk
--include eco/metal_1_3/metal.mk
-
-# The mask list orders the revision's masks against the base, and the plan allows Metal1 to Metal5 and Via1 to Via4
-# at both levels.
-MASK_LIST_BASE := build/base
-MASK_LIST_ALLOWED_afton_chain := Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
-MASK_LIST_ALLOWED_afton_agc := Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
 -include checks/mask_list.mk
 
 # The thread count is part of every stage's stamp and changes placement, so it is pinned to the one the records use.
@@ -36,14 +29,10 @@ design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(
 # STAGE RUNNER
 # Each stage reruns only when the content of its inputs differs from its stamp. The previous stage's stamp is an
 # input, so a change anywhere upstream reaches every later stage.
-#
-# Release 1.3 is a metal revision of release 1.2's layout. The stages below build that base from release 1.2's RTL in
-# build/base, and eco/metal_1_3/metal.mk makes the revision from it in build/afton_chain and build/afton_agc.
-BASE := build/base
-stage = DESIGN=$(1) BUILD_DIR=$(BASE)/$(1) STAGE_DIR=$(BASE)/$(1) SDC_FILE=constraints/$(1).func.sdc \
-	CHAIN_DIR=$(BASE)/$(CHAIN) RTL_FILES="$(2)" flow/stage.sh $(1) $(3) $(4) $(5) -- $(6)
+stage = DESIGN=$(1) BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).func.sdc CHAIN_DIR=build/$(CHAIN) \
+	RTL_FILES="$(2)" flow/stage.sh $(1) $(3) $(4) $(5) -- $(6)
 
-.PHONY: all base-rtl synth-chain scan-chain floorplan-chain pins-chain pdn-chain global-place-chain place-chain abstract-chain \
+.PHONY: all synth-chain scan-chain floorplan-chain pins-chain pdn-chain global-place-chain place-chain abstract-chain \
 	cts-chain grt-chain route-chain final-chain gds-chain \
 	synth-agc scan-agc floorplan-agc pins-agc pdn-agc global-place-agc place-agc band-nets \
 	cts-agc grt-agc route-agc final-agc gds-agc \
@@ -52,117 +41,109 @@ stage = DESIGN=$(1) BUILD_DIR=$(BASE)/$(1) STAGE_DIR=$(BASE)/$(1) SDC_FILE=const
 all: place-agc
 
 # CHAIN PARTITION
-CHAIN_RTL ?= $(addprefix $(BASE)/,$(call design_files,designs/$(CHAIN).json))
+CHAIN_RTL ?= $(call design_files,designs/$(CHAIN).json)
 CHAIN_COMMON = flow/$(CHAIN).tcl $(PLATFORM_INPUTS)
 
-# BASE RTL
-# Release 1.2's RTL is release 1.3's with the revision's RTL patch taken out again.
-BASE_RTL_PATCH := eco/metal_1_3/rtl.patch
-
-base-rtl:
-	rm -rf $(BASE)/rtl && mkdir -p $(BASE) && cp -r rtl $(BASE)/rtl
-	patch --quiet --reverse --strip=1 --directory=$(BASE) --input=$(CURDIR)/$(BASE_RTL_PATCH)
-
-synth-chain: base-rtl
+synth-chain:
 	$(call stage,$(CHAIN),$(CHAIN_RTL),synth,yosys,flow/synth.tcl,$(CHAIN_COMMON) $(CHAIN_RTL))
 
 scan-chain: synth-chain
-	$(call stage,$(CHAIN),,scan,openroad,flow/scan.tcl,$(CHAIN_COMMON) $(BASE)/$(CHAIN)/synth.stamp)
+	$(call stage,$(CHAIN),,scan,openroad,flow/scan.tcl,$(CHAIN_COMMON) build/$(CHAIN)/synth.stamp)
 
 floorplan-chain: scan-chain
-	$(call stage,$(CHAIN),,floorplan,openroad,flow/floorplan_chain.tcl,$(CHAIN_COMMON) constraints/$(CHAIN).func.sdc $(BASE)/$(CHAIN)/scan.stamp)
+	$(call stage,$(CHAIN),,floorplan,openroad,flow/floorplan_chain.tcl,$(CHAIN_COMMON) constraints/$(CHAIN).func.sdc build/$(CHAIN)/scan.stamp)
 
 pins-chain: floorplan-chain
-	$(call stage,$(CHAIN),,pins,openroad,flow/pins.tcl,$(CHAIN_COMMON) flow/$(CHAIN).pins $(BASE)/$(CHAIN)/floorplan.stamp)
+	$(call stage,$(CHAIN),,pins,openroad,flow/pins.tcl,$(CHAIN_COMMON) flow/$(CHAIN).pins build/$(CHAIN)/floorplan.stamp)
 
 pdn-chain: pins-chain
-	$(call stage,$(CHAIN),,pdn,openroad,flow/pdn_chain.tcl,$(CHAIN_COMMON) $(BASE)/$(CHAIN)/pins.stamp)
+	$(call stage,$(CHAIN),,pdn,openroad,flow/pdn_chain.tcl,$(CHAIN_COMMON) build/$(CHAIN)/pins.stamp)
 
 global-place-chain: pdn-chain
-	$(call stage,$(CHAIN),,global_place,openroad,flow/global_place.tcl,$(CHAIN_COMMON) flow/scan_stitch.tcl flow/gate.tcl $(BASE)/$(CHAIN)/pdn.stamp)
+	$(call stage,$(CHAIN),,global_place,openroad,flow/global_place.tcl,$(CHAIN_COMMON) flow/scan_stitch.tcl flow/gate.tcl build/$(CHAIN)/pdn.stamp)
 
 place-chain: global-place-chain
-	$(call stage,$(CHAIN),,place,openroad,flow/place.tcl,$(CHAIN_COMMON) flow/spares.tcl flow/spare_sites.py $(BASE)/$(CHAIN)/global_place.stamp)
+	$(call stage,$(CHAIN),,place,openroad,flow/place.tcl,$(CHAIN_COMMON) flow/spares.tcl flow/spare_sites.py build/$(CHAIN)/global_place.stamp)
 
 cts-chain: place-chain
-	$(call stage,$(CHAIN),,cts,openroad,flow/cts_chain.tcl,$(CHAIN_COMMON) flow/cts_repair.tcl $(BASE)/$(CHAIN)/place.stamp)
+	$(call stage,$(CHAIN),,cts,openroad,flow/cts_chain.tcl,$(CHAIN_COMMON) flow/cts_repair.tcl build/$(CHAIN)/place.stamp)
 
 grt-chain: cts-chain
-	$(call stage,$(CHAIN),,grt,openroad,flow/grt.tcl,$(CHAIN_COMMON) $(BASE)/$(CHAIN)/cts.stamp)
+	$(call stage,$(CHAIN),,grt,openroad,flow/grt.tcl,$(CHAIN_COMMON) build/$(CHAIN)/cts.stamp)
 
 route-chain: grt-chain
-	$(call stage,$(CHAIN),,route,openroad,flow/route.tcl,$(CHAIN_COMMON) flow/antenna_margin.tcl $(BASE)/$(CHAIN)/grt.stamp)
+	$(call stage,$(CHAIN),,route,openroad,flow/route.tcl,$(CHAIN_COMMON) flow/antenna_margin.tcl build/$(CHAIN)/grt.stamp)
 
 final-chain: eco-chain
-	$(call stage,$(CHAIN),,final,openroad,flow/final.tcl,$(CHAIN_COMMON) $(BASE)/$(CHAIN)/eco.stamp)
+	$(call stage,$(CHAIN),,final,openroad,flow/final.tcl,$(CHAIN_COMMON) build/$(CHAIN)/eco.stamp)
 
 gds-chain: export GDS_LEF_FILES = $(CELL_VIEWS) $(SRAM_DIR)/lef/$(CHAIN_SRAM).lef
 gds-chain: export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(CHAIN_SRAM).gds
 gds-chain: final-chain
-	$(call stage,$(CHAIN),,gds,klayout,flow/gds.py,$(BASE)/$(CHAIN)/final.stamp)
+	$(call stage,$(CHAIN),,gds,klayout,flow/gds.py,build/$(CHAIN)/final.stamp)
 
 # The chain's timing views are written one corner a session, because with both corners loaded the fast view takes the
 # slow corner's clock-to-output and hides hold misses at the top.
 abstract-chain: final-chain
-	$(call stage,$(CHAIN),,abstract,openroad,flow/abstract.tcl,$(CHAIN_COMMON) flow/abstract_lef.tcl flow/pin_antenna.py $(BASE)/$(CHAIN)/final.stamp)
-	CORNER=slow $(call stage,$(CHAIN),,view_slow,openroad,flow/timing_view.tcl,$(CHAIN_COMMON) flow/port_drivers.tcl $(BASE)/$(CHAIN)/final.stamp)
-	CORNER=fast $(call stage,$(CHAIN),,view_fast,openroad,flow/timing_view.tcl,$(CHAIN_COMMON) flow/port_drivers.tcl $(BASE)/$(CHAIN)/final.stamp)
-	CORNER=typ $(call stage,$(CHAIN),,view_typ,openroad,flow/timing_view.tcl,$(CHAIN_COMMON) flow/port_drivers.tcl $(BASE)/$(CHAIN)/final.stamp)
+	$(call stage,$(CHAIN),,abstract,openroad,flow/abstract.tcl,$(CHAIN_COMMON) flow/abstract_lef.tcl flow/pin_antenna.py build/$(CHAIN)/final.stamp)
+	CORNER=slow $(call stage,$(CHAIN),,view_slow,openroad,flow/timing_view.tcl,$(CHAIN_COMMON) flow/port_drivers.tcl build/$(CHAIN)/final.stamp)
+	CORNER=fast $(call stage,$(CHAIN),,view_fast,openroad,flow/timing_view.tcl,$(CHAIN_COMMON) flow/port_drivers.tcl build/$(CHAIN)/final.stamp)
+	CORNER=typ $(call stage,$(CHAIN),,view_typ,openroad,flow/timing_view.tcl,$(CHAIN_COMMON) flow/port_drivers.tcl build/$(CHAIN)/final.stamp)
 
 # TOP LEVEL
-TOP_RTL ?= $(addprefix $(BASE)/,$(call design_files,design.json))
+TOP_RTL ?= $(call design_files,design.json)
 TOP_COMMON = flow/$(TOP).tcl $(PLATFORM_INPUTS)
 # The top hashes the chain's views themselves, so a chain rebuilt with the same views leaves the top as it is.
-CHAIN_VIEWS = $(addprefix $(BASE)/$(CHAIN)/$(CHAIN),.lef _slow.lib _fast.lib _typ.lib _latency_slow.txt _latency_fast.txt)
+CHAIN_VIEWS = $(addprefix build/$(CHAIN)/$(CHAIN),.lef _slow.lib _fast.lib _typ.lib _latency_slow.txt _latency_fast.txt)
 
-synth-agc: base-rtl
+synth-agc:
 	$(call stage,$(TOP),$(TOP_RTL),synth,yosys,flow/synth.tcl,$(TOP_COMMON) $(TOP_RTL))
 
 scan-agc: synth-agc abstract-chain
-	$(call stage,$(TOP),,scan,openroad,flow/scan.tcl,$(TOP_COMMON) $(BASE)/$(TOP)/synth.stamp $(CHAIN_VIEWS))
+	$(call stage,$(TOP),,scan,openroad,flow/scan.tcl,$(TOP_COMMON) build/$(TOP)/synth.stamp $(CHAIN_VIEWS))
 
 floorplan-agc: scan-agc
-	$(call stage,$(TOP),,floorplan,openroad,flow/floorplan_agc.tcl,$(TOP_COMMON) constraints/$(TOP).func.sdc $(BASE)/$(TOP)/scan.stamp)
+	$(call stage,$(TOP),,floorplan,openroad,flow/floorplan_agc.tcl,$(TOP_COMMON) constraints/$(TOP).func.sdc build/$(TOP)/scan.stamp)
 
 pins-agc: floorplan-agc
-	$(call stage,$(TOP),,pins,openroad,flow/pins.tcl,$(TOP_COMMON) flow/$(TOP).pins $(BASE)/$(TOP)/floorplan.stamp)
+	$(call stage,$(TOP),,pins,openroad,flow/pins.tcl,$(TOP_COMMON) flow/$(TOP).pins build/$(TOP)/floorplan.stamp)
 
 pdn-agc: pins-agc
-	$(call stage,$(TOP),,pdn,openroad,flow/pdn_agc.tcl,$(TOP_COMMON) $(BASE)/$(TOP)/pins.stamp)
+	$(call stage,$(TOP),,pdn,openroad,flow/pdn_agc.tcl,$(TOP_COMMON) build/$(TOP)/pins.stamp)
 
 global-place-agc: pdn-agc
-	$(call stage,$(TOP),,global_place,openroad,flow/global_place.tcl,$(TOP_COMMON) flow/scan_stitch.tcl flow/gate.tcl $(BASE)/$(TOP)/pdn.stamp)
+	$(call stage,$(TOP),,global_place,openroad,flow/global_place.tcl,$(TOP_COMMON) flow/scan_stitch.tcl flow/gate.tcl build/$(TOP)/pdn.stamp)
 
 place-agc: global-place-agc
-	$(call stage,$(TOP),,place,openroad,flow/place.tcl,$(TOP_COMMON) flow/spares.tcl flow/spare_sites.py $(BASE)/$(TOP)/global_place.stamp)
+	$(call stage,$(TOP),,place,openroad,flow/place.tcl,$(TOP_COMMON) flow/spares.tcl flow/spare_sites.py build/$(TOP)/global_place.stamp)
 
 cts-agc: place-agc abstract-chain
-	$(call stage,$(TOP),,cts,openroad,flow/cts_agc.tcl,$(TOP_COMMON) flow/cts_repair.tcl $(BASE)/$(TOP)/place.stamp)
+	$(call stage,$(TOP),,cts,openroad,flow/cts_agc.tcl,$(TOP_COMMON) flow/cts_repair.tcl build/$(TOP)/place.stamp)
 
 grt-agc: cts-agc
-	$(call stage,$(TOP),,grt,openroad,flow/grt.tcl,$(TOP_COMMON) $(BASE)/$(TOP)/cts.stamp)
+	$(call stage,$(TOP),,grt,openroad,flow/grt.tcl,$(TOP_COMMON) build/$(TOP)/cts.stamp)
 
 route-agc: grt-agc
-	$(call stage,$(TOP),,route,openroad,flow/route.tcl,$(TOP_COMMON) flow/antenna_margin.tcl $(BASE)/$(TOP)/grt.stamp)
+	$(call stage,$(TOP),,route,openroad,flow/route.tcl,$(TOP_COMMON) flow/antenna_margin.tcl build/$(TOP)/grt.stamp)
 
 final-agc: eco-agc
-	$(call stage,$(TOP),,final,openroad,flow/final.tcl,$(TOP_COMMON) $(BASE)/$(TOP)/eco.stamp)
+	$(call stage,$(TOP),,final,openroad,flow/final.tcl,$(TOP_COMMON) build/$(TOP)/eco.stamp)
 
 gds-agc: export GDS_LEF_FILES = $(CELL_VIEWS) $(SRAM_DIR)/lef/$(CHAIN_SRAM).lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef \
-	$(BASE)/$(CHAIN)/$(CHAIN).lef
+	build/$(CHAIN)/$(CHAIN).lef
 gds-agc: export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(CHAIN_SRAM).gds \
-	$(SRAM_DIR)/gds/$(TOP_SRAM).gds $(BASE)/$(CHAIN)/final.gds
+	$(SRAM_DIR)/gds/$(TOP_SRAM).gds build/$(CHAIN)/final.gds
 gds-agc: final-agc gds-chain
-	$(call stage,$(TOP),,gds,klayout,flow/gds.py,$(BASE)/$(TOP)/final.stamp $(BASE)/$(CHAIN)/gds.stamp)
+	$(call stage,$(TOP),,gds,klayout,flow/gds.py,build/$(TOP)/final.stamp build/$(CHAIN)/gds.stamp)
 
 band-nets: global-place-agc
-	DESIGN=$(TOP) BUILD_DIR=$(BASE)/$(TOP) SDC_FILE=constraints/$(TOP).func.sdc CHAIN_DIR=$(BASE)/$(CHAIN) \
-		openroad -no_init -no_splash -threads $(THREADS) -exit flow/band_nets.tcl 2>&1 | tee $(BASE)/$(TOP)/logs/band_nets.log; \
+	DESIGN=$(TOP) BUILD_DIR=build/$(TOP) SDC_FILE=constraints/$(TOP).func.sdc CHAIN_DIR=build/$(CHAIN) \
+		openroad -no_init -no_splash -threads $(THREADS) -exit flow/band_nets.tcl 2>&1 | tee build/$(TOP)/logs/band_nets.log; \
 		exit $${PIPESTATUS[0]}
 
 # PICTURE
 # The chain database must be the one whose abstract the top placed, or picture.py stops.
-picture: metal-agc metal-chain
+picture: final-agc final-chain
 	ODB=build/$(TOP)/final.odb BOXES=build/$(TOP)/picture.boxes \
 		openroad -no_init -no_splash -threads 1 -exit flow/picture.tcl
 	ODB=build/$(CHAIN)/final.odb BOXES=build/$(CHAIN)/picture.boxes \
@@ -176,13 +157,13 @@ pin-order:
 
 # FLOORPLAN CHECK
 check-floorplan: global-place-chain
-	DESIGN=$(CHAIN) BUILD_DIR=$(BASE)/$(CHAIN) ODB=$(BASE)/$(CHAIN)/global_place.odb \
-		openroad -no_init -no_splash -threads $(THREADS) -exit flow/check_floorplan.tcl 2>&1 | tee $(BASE)/$(CHAIN)/logs/check_floorplan.log; \
+	DESIGN=$(CHAIN) BUILD_DIR=build/$(CHAIN) ODB=build/$(CHAIN)/global_place.odb \
+		openroad -no_init -no_splash -threads $(THREADS) -exit flow/check_floorplan.tcl 2>&1 | tee build/$(CHAIN)/logs/check_floorplan.log; \
 		exit $${PIPESTATUS[0]}
 
 check-floorplan-agc: global-place-agc
-	DESIGN=$(TOP) BUILD_DIR=$(BASE)/$(TOP) ODB=$(BASE)/$(TOP)/global_place.odb \
-		openroad -no_init -no_splash -threads $(THREADS) -exit flow/check_floorplan.tcl 2>&1 | tee $(BASE)/$(TOP)/logs/check_floorplan.log; \
+	DESIGN=$(TOP) BUILD_DIR=build/$(TOP) ODB=build/$(TOP)/global_place.odb \
+		openroad -no_init -no_splash -threads $(THREADS) -exit flow/check_floorplan.tcl 2>&1 | tee build/$(TOP)/logs/check_floorplan.log; \
 		exit $${PIPESTATUS[0]}
 
 # The bad floorplan in tests/cases must be refused, or the check proves nothing.
@@ -204,16 +185,17 @@ check-floorplan-selftest:
 SIGNOFF_OUT := build/signoff
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-OWN_CHECKS := flat-timing trunk-report clock-slew scan-shift four-state topmetal2 utilization extra-drc antenna
+OWN_CHECKS := flat-timing trunk-report clock-slew scan-shift four-state topmetal2 utilization extra-drc macro-drc antenna
 LAYOUT_SELFTESTS := flat-timing-selftest trunk-report-selftest clock-slew-selftest scan-shift-selftest
-CHECK_SELFTESTS := four-state-selftest topmetal2-selftest utilization-selftest extra-drc-selftest antenna-selftest
+CHECK_SELFTESTS := four-state-selftest topmetal2-selftest utilization-selftest extra-drc-selftest macro-drc-selftest \
+	antenna-selftest
 SIGNOFF_CHAIN_RUN = signoff run signoff/$(CHAIN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(CHAIN)
 SIGNOFF_AGC_RUN = signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP)
 
-signoff-chain: views-chain
+signoff-chain: gds-chain abstract-chain
 	$(SIGNOFF_CHAIN_RUN)
 
-signoff-agc: metal-agc
+signoff-agc: gds-agc
 	$(SIGNOFF_AGC_RUN)
 
 # STEPS
@@ -222,25 +204,21 @@ signoff-agc: metal-agc
 STEP_DIR := build/signoff_steps
 SIGNOFF_JOBS ?= 4
 SIGNOFF_STEPS := build-chain signoff-chain build-agc handoff signoff-agc $(OWN_CHECKS) $(LAYOUT_SELFTESTS) \
-	spare-check spare-check-selftest mask-list mask-list-selftest abstract-equal-selftest base-equal base-equal-selftest
+	spare-check spare-check-selftest mask-list-selftest
 step = $(STEP_DIR)/$(1).status
 
-$(call step,build-chain): STEP_COMMAND = $(MAKE) --no-print-directory views-chain
+$(call step,build-chain): STEP_COMMAND = $(MAKE) --no-print-directory gds-chain abstract-chain
 $(call step,signoff-chain): STEP_COMMAND = $(SIGNOFF_CHAIN_RUN)
-$(call step,build-agc): STEP_COMMAND = $(MAKE) --no-print-directory metal-agc
+$(call step,build-agc): STEP_COMMAND = $(MAKE) --no-print-directory gds-agc
 $(call step,signoff-agc): STEP_COMMAND = $(SIGNOFF_AGC_RUN)
 # A step without a command of its own would take the one of the step that needs it, as a target-specific variable.
 $(call step,handoff): STEP_COMMAND = $(MAKE) --no-print-directory handoff
-$(call step,mask-list): STEP_COMMAND = $(MAKE) --no-print-directory mask-list
 $(call step,signoff-chain) $(call step,build-agc): $(call step,build-chain)
 # The top's sign-off compares the committed hand-off views with the ones just built, so the hand-off comes first.
 $(call step,handoff): $(call step,build-agc)
-# The top's sign-off also compares the committed mask list with the one just written.
-$(call step,signoff-agc): $(call step,build-agc) $(call step,signoff-chain) $(call step,handoff) $(call step,mask-list)
-$(foreach check,spare-check spare-check-selftest mask-list mask-list-selftest base-equal base-equal-selftest,$(call step,$(check))): \
-	$(call step,build-agc)
-$(call step,abstract-equal-selftest): $(call step,build-chain)
-$(foreach check,topmetal2 utilization extra-drc antenna,$(call step,$(check))): $(call step,build-agc)
+$(call step,signoff-agc): $(call step,build-agc) $(call step,signoff-chain) $(call step,handoff)
+$(foreach check,spare-check spare-check-selftest mask-list-selftest,$(call step,$(check))): $(call step,build-agc)
+$(foreach check,topmetal2 utilization extra-drc macro-drc antenna,$(call step,$(check))): $(call step,build-agc)
 $(foreach check,flat-timing trunk-report clock-slew scan-shift four-state $(LAYOUT_SELFTESTS),$(call step,$(check))): \
 	$(call step,signoff-agc)
 
@@ -280,7 +258,7 @@ ci-lock-chain:
 	signoff run signoff/$(CHAIN).toml --only lock,design --out $(CI_OUT)/lock_chain
 
 ci-early-chain: global-place-chain
-	signoff run signoff/$(CHAIN).toml --early $(BASE)/$(CHAIN)/global_place.odb --out $(CI_OUT)/early_chain
+	signoff run signoff/$(CHAIN).toml --early build/$(CHAIN)/global_place.odb --out $(CI_OUT)/early_chain
 
 ci:
 	@passed=0; failed=0; \
@@ -292,7 +270,7 @@ ci:
 	test $$failed -eq 0
 
 clean-flow:
-	rm -rf $(BASE) build/$(CHAIN) build/$(CHAIN)_early build/$(TOP) build/selftest
+	rm -rf build/$(CHAIN) build/$(CHAIN)_early build/$(TOP) build/selftest
 
 -include flow/early.mk
 -include flow/handoff.mk

@@ -197,8 +197,8 @@ Register fields
 Register               Bits     Reset         Field
 =====================  =======  ============  ===========================================
 ``ID``                 31:16    0x4147        constant
-``ID``                 15:12    1             ``REVISION``, metal revision of the base layout
-``ID``                 11:8     1             base layout
+``ID``                 15:12    0             ``REVISION``, metal revision of the base layout
+``ID``                 11:8     2             base layout
 ``ID``                 7:0      H             ``HARMONICS``
 ``RUN``                3:0      0             run request of chain k in bit k
 ``STATUS``             3:0      0             ``run`` of chain k is high at its pins
@@ -233,19 +233,22 @@ Every field loads at edge 1, the ``clk_smp`` edge after the one at which the
 register block accepts the write (edge 0, as under Gain freeze).
 
 ``ID[11:8]`` numbers the base layout, and ``REVISION`` counts the
-metal-only revisions of that base from 0. Release 1.3 is the first metal
-revision of the release 1.2 layout. The field is new in release 1.3, and
-releases 1.0 to 1.2 all read 0 in it. A later release on a new base layout
-raises ``ID[11:8]`` and starts ``REVISION`` from 0 again, and a later metal
-revision raises ``REVISION``. In the layout each bit of ``REVISION`` is taken
-from a tie connection, so a metal revision changes the field by moving tie
-connections alone. Software tells the releases apart as follows:
+metal-only revisions of that base from 0. The numbering starts with release
+1.3, the first metal revision of release 1.2's layout, which is base layout
+1. Releases 1.0 to 1.2 are three full-mask layouts that all read 1 in
+``ID[11:8]``. Release 1.4 is base layout 2, with the function of release 1.3.
+A later release on a new base layout raises ``ID[11:8]`` and starts
+``REVISION`` from 0 again, and a later metal revision raises ``REVISION``.
+Synthesis folds the constant bits of ``ID`` into the read-back logic, so a
+metal revision changes the field with spare read-back MUX2, as release 1.3
+did. Software tells the releases apart as follows:
 
 ==========  ============  ==============  =========================================
 Release     ``ID[15:8]``  ``ID``, H = 2   Window exponent written while running
 ==========  ============  ==============  =========================================
 1.0 to 1.2  0x01          0x41470102      changes the length of the open window
 1.3         0x11          0x41471102      waits for the next start of any chain
+1.4         0x02          0x41470202      waits for the next start of any chain
 ==========  ============  ==============  =========================================
 
 The gain and ``mu`` fields of ``CHAIN_CONFIG<k>`` take effect within three
@@ -281,9 +284,9 @@ Software written for release 1.0 must write bits 31:16 of ``AGC_HOLDOFF`` as
 0, or it freezes the gain. ``ID`` did not change in releases 1.1 and 1.2, and
 software finds release 1.1 or later by writing ``FREEZE`` and reading it back,
 which on release 1.0 reads 0. From release 1.2 the freeze is part of the RTL,
-with the same function as in release 1.1. Release 1.3 reads ``REVISION`` 1
-(Register fields) and has the freeze, so the test is needed only where
-``ID[15:8]`` reads 0x01.
+with the same function as in release 1.1. Releases 1.3 and 1.4 read another
+``ID[15:8]`` (Register fields) and have the freeze, so the test is needed only
+where ``ID[15:8]`` reads 0x01.
 A write that leaves the hold-off unchanged does not restart a running
 hold-off, because the counter loads only at a step.
 

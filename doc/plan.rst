@@ -886,11 +886,17 @@ Chain partition
   its pins facing the bottom channel, bank 1 MX back to back with it and its
   pins facing the middle channel, bank 2 R0 facing the middle channel, bank 3
   MX facing the top channel.
-- The SRAMs take 4 x 136.97 = 548 um of the column's 740 um. The middle channel
-  serves two banks and each outer channel one, so the remaining 192 um is split
-  1:2:1 (48, 96 and 48 um). The RMW logic and the read-data capture registers
-  sit in those channels at the pins.
-- The column is 420 um wide. The canceller, gain and power logic fill the 570
+- Back-to-back banks stand 0.84 um apart. The SRAM's NWell reaches the edge
+  opposite its pins, its Metal4 too, and its Metal2 comes within 0.03 um of
+  it, so abutted banks break NW.b (0.62 um) and M2.b (0.21 um) of the kit's
+  deck. The gap is the smallest number of 0.42 um tracks over 0.62 um, so the
+  pins of the upper bank keep their place on the tracks.
+- The SRAMs and the two gaps take 4 x 136.97 + 2 x 0.84 = 549.6 um of the
+  built core's 835.38 um height. The middle channel serves two banks and each
+  outer channel one, so the remaining 285.8 um is split 1:2:1 and rounded to
+  rows (71.82, 141.02 and 72.98 um). The RMW logic and the read-data capture
+  registers sit in those channels at the pins.
+- The column is 420 um wide. The canceller, gain and power logic fill the 664
   um east of it, with the data flowing from the south pins to the north pins.
   No north-south bus crosses an SRAM, and the clock spine rises from the tap
   inside the logic region.
@@ -1079,8 +1085,9 @@ repair buffers and clock buffers that come later, against the reach bound of
 200 um. Since the chain is hardened once, its clusters stand in all four
 copies.
 
-Release 1.3 used twelve spares (``runs/metal_1_3.rst``), which are no longer
-free for a later change:
+Release 1.3 used twelve spares of base layout 1 (``runs/metal_1_3.rst``).
+Release 1.4 is a new base built from the RTL, so every spare of its layout is
+free:
 
 ==================  ============================================================
 Cluster             Used in release 1.3
@@ -1269,6 +1276,9 @@ utilization and band net count          partition utilization as set, and at mos
                                         tracks used at every cut
 TopMetal2 absence and spacing           no TopMetal2 shape in the block's GDS, and none that breaks
                                         TM2.bR
+kit DRC around the SRAMs                the kit's main and extra decks, run flat, find no marker within
+                                        10 um of any SRAM at either level, where sign-off reads the
+                                        SRAMs as black boxes
 ======================================  ==================================================================
 
 RTL freeze
@@ -1315,3 +1325,9 @@ changes are made in the layout with spare cells:
 - ``ID`` gets the revision field ``ID[15:12]``, which reads 1, so that software
   can tell a metal revision from its base (review finding B3 of the spare
   plan).
+
+Release 1.4 is a new full-mask base, base layout 2, because the back-to-back
+banks of base layout 1 abut and break the kit's NW.b and M2.b, which no metal
+change can mend. It is built from scratch from release 1.3's RTL, in which
+only ``ID`` changes, to base layout 2 with ``REVISION`` 0
+(``doc/interface.rst``).

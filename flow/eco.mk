@@ -4,9 +4,9 @@
 .PHONY: eco-chain eco-agc
 
 eco-chain: route-chain
-	$(call stage,$(CHAIN),,route_rc,openroad,flow/route_rc.tcl,$(CHAIN_COMMON) $(BASE)/$(CHAIN)/route.stamp)
-	$(call stage,$(CHAIN),,eco,openroad,flow/eco.tcl,$(CHAIN_COMMON) flow/antenna_margin.tcl $(BASE)/$(CHAIN)/route_rc.stamp)
+	$(call stage,$(CHAIN),,route_rc,openroad,flow/route_rc.tcl,$(CHAIN_COMMON) build/$(CHAIN)/route.stamp)
+	$(call stage,$(CHAIN),,eco,openroad,flow/eco.tcl,$(CHAIN_COMMON) flow/antenna_margin.tcl build/$(CHAIN)/route_rc.stamp)
 
 eco-agc: route-agc
-	$(call stage,$(TOP),,route_rc,openroad,flow/route_rc.tcl,$(TOP_COMMON) $(BASE)/$(TOP)/route.stamp)
-	$(call stage,$(TOP),,eco,openroad,flow/eco.tcl,$(TOP_COMMON) flow/antenna_margin.tcl $(BASE)/$(TOP)/route_rc.stamp)
+	$(call stage,$(TOP),,route_rc,openroad,flow/route_rc.tcl,$(TOP_COMMON) build/$(TOP)/route.stamp)
+	$(call stage,$(TOP),,eco,openroad,flow/eco.tcl,$(TOP_COMMON) flow/antenna_margin.tcl build/$(TOP)/route_rc.stamp)

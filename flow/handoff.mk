@@ -46,7 +46,7 @@ handoff: handoff-checks
 
 # The default build is brought up to date first. Another build folder is taken as it stands.
 ifeq ($(HANDOFF_BUILD),build)
-handoff-inputs: metal-agc views-chain
+handoff-inputs: gds-agc abstract-chain
 else
 handoff-inputs:
 endif

@@ -6,7 +6,6 @@ related_clocks = [["clk_canceller", "clk_histogram"]]
 
 [vars]
 build = "build/afton_chain"
-base = "build/base/afton_chain"
 
 [files]
 synth = "$build/synth.v"
@@ -99,34 +98,3 @@ reason = "scan flops are swapped in at the floorplan and stitched into two chain
 top = "afton_chain_tb"
 files = ["tb/afton_tb_pkg.sv", "tb/afton_chain_tb.sv"]
 plusargs = ["+test=readout", "+test=window"]
-
-# METAL REVISION
-# Release 1.3 is a metal revision of release 1.2. Its start is release 1.2's final database, which make builds in
-# build/base from release 1.2's RTL. The change rewires spare cells on Metal1 to Metal5 and their vias alone.
-[frozen]
-start = "$base/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["TopMetal1", "TopVia1"]
-reason = "metal-only revision: the same cells in the same places, and the top metal masks unchanged"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The patch changes the pins of 25 nets: 24 are routed again and a tie left without a load loses its wire. The
-# trials routed 6 held neighbours with them (runs/metal_1_3.rst).
-[[goal]]
-figure = "nets_rerouted"
-max = 31

@@ -3050,10 +3050,10 @@ module afton_agc_tb;
       check_reset_values("power-on reset");
       read_check(REG_ID | 13'h3, ID_VALUE, " (paddr[1:0] = 3)");
 
-      // Release 1.3 is metal revision 1 of the base layout
+      // Release 1.4 is base layout 2 without a metal revision
       apb_read(REG_ID, data);
-      if (data[15:12] !== 4'd1) fail($sformatf("ID %h: revision field %0d, release 1.3 has 1", data, data[15:12]));
-      if (HARMONICS == 2 && data !== 32'h4147_1102) fail($sformatf("ID %h, release 1.3 with two harmonics has 41471102", data));
+      if (data[15:8] !== 8'h02) fail($sformatf("ID %h: layout fields %h, release 1.4 has 02", data, data[15:8]));
+      if (HARMONICS == 2 && data !== 32'h4147_0202) fail($sformatf("ID %h, release 1.4 with two harmonics has 41470202", data));
 
       // Table rows written and read back, and an out-of-range harmonic
       for (int h = 0; h < HARMONICS; h++) begin

@@ -22,8 +22,9 @@ package afton_tb_pkg;
   localparam logic [12:0] REG_HIST_BIN = 13'h1000;         // plus 0x400 per chain, 4 per bin
 
   // RESET VALUES
-  localparam logic [3:0] ID_REVISION = 4'd1;               // metal revision, 0 in releases 1.0 to 1.2
-  localparam logic [31:0] ID_VALUE = {16'h4147, ID_REVISION, 4'd1, 8'(HARMONICS)};
+  localparam logic [3:0] ID_REVISION = 4'd0;               // metal revision, 1 in release 1.3
+  localparam logic [3:0] ID_BASE_LAYOUT = 4'd2;            // 1 in releases 1.0 to 1.3
+  localparam logic [31:0] ID_VALUE = {16'h4147, ID_REVISION, ID_BASE_LAYOUT, 8'(HARMONICS)};
   localparam logic [31:0] CHAIN_CONFIG_RESET = 32'h0000_A420;
   localparam logic [31:0] AGC_CODE_RESET = 32'd32;
   localparam logic [31:0] AGC_LIMITS_RESET = 32'h0000_3F00;

@@ -204,7 +204,7 @@ module four_state_tb;
     repeat (IDLE_CYCLES) @(posedge clk_smp);
 
     apb_access(1'b0, 13'h000, 32'h0, data, error);
-    if (data !== 32'h41471100 + HARMONICS || error !== 1'b0) begin  // REVISION 1
+    if (data !== 32'h41470200 + HARMONICS || error !== 1'b0) begin  // base layout 2, REVISION 0
       $display("FOUR-STATE FAIL ID reads %h with error %b", data, error);
       faults++;
     end

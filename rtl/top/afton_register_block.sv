@@ -58,9 +58,10 @@ module afton_register_block
   input  logic [CHAINS-1:0]                     hist_saturated
 );
 
-  // ID[15:12] counts the metal revisions of the base layout.
-  localparam logic [3:0]  REVISION = 4'd1;
-  localparam logic [31:0] IDENTITY = {16'h4147, REVISION, 4'd1, 8'(HARMONICS)};
+  // ID[11:8] numbers the base layout and ID[15:12] counts its metal revisions.
+  localparam logic [3:0]  REVISION = 4'd0;
+  localparam logic [3:0]  BASE_LAYOUT = 4'd2;
+  localparam logic [31:0] IDENTITY = {16'h4147, REVISION, BASE_LAYOUT, 8'(HARMONICS)};
 
   // BYTE ADDRESSES
   localparam logic [12:0] ADDRESS_ID              = 13'h000;
