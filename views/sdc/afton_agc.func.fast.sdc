@@ -37,12 +37,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
-# clk_smp at access_write_reg/CLK, the functional register nearest its mean arrival
-set sample_clock_late 1.5554
-set sample_clock_early 1.4067
-# pclk at request_address[12]_reg/CLK, the functional register nearest its mean arrival
-set bus_clock_late 2.1888
-set bus_clock_early 1.9790
+# clk_smp at g_band[2].u_band.hist_saturated_reg/CLK, the functional register nearest its mean arrival
+set sample_clock_late 1.5217
+set sample_clock_early 1.3762
+# pclk at apb_reset_n_reg/CLK, the functional register nearest its mean arrival
+set bus_clock_late 2.1701
+set bus_clock_early 1.9621
 
 # ADC samples
 set adc_ports [get_ports adc*]

@@ -30,9 +30,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
-# scan_clk at g_band[2].u_band.reset_n_reg/CLK, the functional register nearest its mean arrival
-set shift_clock_late 2.2462
-set shift_clock_early 2.0316
+# scan_clk at g_band[2].u_band.hist_count[8]_reg/CLK, the functional register nearest its mean arrival
+set shift_clock_late 2.2062
+set shift_clock_early 1.9955
 
 # Scan chains
 set_input_delay -clock scan_clk -max [expr {10.0 + $shift_clock_late}] [get_ports scan_in*]
