@@ -215,6 +215,55 @@ foreach entry [sram_outputs_over] {
   puts [format "%s: %.1f fF, buffered" [$iterm getName] [expr {1e3 * $capacitance}]]
 }
 puts "buffers at macro output pins over their capacitance: $macro_buffers"
+
+# MACRO INPUTS
+# A hold delay cell can drive an SRAM input over a long wire, which footprint-matched resizing cannot mend: both
+# tables' A_WEN came out at 0.73 ns of slew against their 0.60 ns limit, each from a sg13g2_dlygate4sd3_1 about 200 um
+# away. Every SRAM input pin still over its slew limit gets a buffer beside its driver, which then drives the old wire.
+proc macro_inputs_over_slew {file} {
+  set pins {}
+  set section ""
+  set input [open $file]
+  foreach line [split [read $input] "\n"] {
+    regexp {^max (slew|capacitance|fanout)} $line -> section
+    if {$section eq "slew" && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [sta::sta_to_db_pin [get_pins $name]]
+      if {[[[$pin getInst] getMaster] isBlock] && [$pin isInputSignal] && [lsearch -exact $pins $pin] < 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  close $input
+  return $pins
+}
+
+set input_buffers 0
+foreach pin [macro_inputs_over_slew $reports/eco_repair_checks.txt] {
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    puts "[$pin getName]: over its slew limit, without a driving cell"
+    continue
+  }
+  set loads {}
+  foreach load [[$pin getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads [$load getName]
+    }
+  }
+  set buffer_name macro_input_[incr input_buffers]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name $buffer_name -net_name ${buffer_name}_net
+  # the driver's net now holds the driver and the new buffer alone
+  foreach load [[$driver getNet] getITerms] {
+    if {$load ne $driver} {
+      set buffer [$load getInst]
+    }
+  }
+  lassign [$driver getAvgXY] ok x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "[$pin getName]: over its slew limit, buffered beside [[$driver getInst] getName]"
+}
+puts "buffers ahead of macro input pins over their slew limit: $input_buffers"
 puts "repair done: [elapsed]"
 
 # LEGALIZE NEW AND RESIZED CELLS
