@@ -37,9 +37,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
-# clk_smp at u_reference_bank.g_harmonic[1].g_lane[2].u_rotator.theta[5]_reg/CLK, the functional register nearest its mean arrival
-set sample_clock_late 2.2588
-set sample_clock_early 2.0424
+# clk_smp at u_reference_bank.g_harmonic[1].g_lane[3].u_rotator.cosine[5]_reg/CLK, the functional register nearest its mean arrival
+set sample_clock_late 2.2589
+set sample_clock_early 2.0425
 # pclk at request_address[8]_reg/CLK, the functional register nearest its mean arrival
 set bus_clock_late 3.2576
 set bus_clock_early 2.9450

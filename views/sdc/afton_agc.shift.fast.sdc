@@ -30,8 +30,8 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
-# scan_clk at g_band[2].u_band.hist_count[8]_reg/CLK, the functional register nearest its mean arrival
-set shift_clock_late 2.2062
+# scan_clk at u_reference_bank.phase[24]_reg/CLK, the functional register nearest its mean arrival
+set shift_clock_late 2.2063
 set shift_clock_early 1.9955
 
 # Scan chains
