@@ -886,15 +886,17 @@ Chain partition
   its pins facing the bottom channel, bank 1 MX back to back with it and its
   pins facing the middle channel, bank 2 R0 facing the middle channel, bank 3
   MX facing the top channel.
-- Back-to-back banks stand 0.84 um apart. The SRAM's NWell reaches the edge
+- Back-to-back banks stand 2.10 um apart. The SRAM's NWell reaches the edge
   opposite its pins, its Metal4 too, and its Metal2 comes within 0.03 um of
   it, so abutted banks break NW.b (0.62 um) and M2.b (0.21 um) of the kit's
-  deck. The gap is the smallest number of 0.42 um tracks over 0.62 um, so the
-  pins of the upper bank keep their place on the tracks.
-- The SRAMs and the two gaps take 4 x 136.97 + 2 x 0.84 = 549.6 um of the
+  deck. Through the SRAMs' own wiring both wells are one net, but sign-off
+  reads the SRAMs as black boxes and takes them for two, which NW.b1 keeps
+  1.8 um apart. The gap is the smallest number of 0.42 um tracks over 1.8 um,
+  so the pins of the upper bank keep their place on the tracks.
+- The SRAMs and the two gaps take 4 x 136.97 + 2 x 2.10 = 552.1 um of the
   built core's 835.38 um height. The middle channel serves two banks and each
-  outer channel one, so the remaining 285.8 um is split 1:2:1 and rounded to
-  rows (71.82, 141.02 and 72.98 um). The RMW logic and the read-data capture
+  outer channel one, so the remaining 283.3 um is split 1:2:1 and rounded to
+  rows (71.82, 139.76 and 71.72 um). The RMW logic and the read-data capture
   registers sit in those channels at the pins.
 - The column is 420 um wide. The canceller, gain and power logic fill the 664
   um east of it, with the data flowing from the south pins to the north pins.

@@ -13,7 +13,7 @@ set channel_width 20.0                 ;# between neighbouring chains at the top
 set core_margin_x 4.8
 set core_margin_y 3.78
 set sram_halo 4.0
-set sram_pair_gap 0.84                ;# two 0.42 um tracks between back-to-back banks, over NW.b (0.62 um)
+set sram_pair_gap 2.10                ;# five 0.42 um tracks between back-to-back banks, over NW.b1 (1.8 um)
 
 # PINS
 set pin_pitch_max 6.0

@@ -63,7 +63,9 @@ foreach name [lsort -dictionary $names] {
 }
 
 # The SRAM's NWell and Metal4 reach the edge opposite its pins, and its Metal2 comes within 0.03 um of it, so two banks
-# back to back keep a gap between them. Abutted, their NWells and Metal2 break NW.b and M2.b of the kit's deck.
+# back to back keep a gap between them. Abutted, their NWells and Metal2 break NW.b and M2.b of the kit's deck. Sign-off
+# reads the SRAMs as black boxes and takes the two wells for two nets, so the gap also meets NW.b1 (1.8 um), the
+# spacing of wells on different nets.
 set sram_height [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getHeight]]
 set channel [expr {($core_height - 4 * $sram_height - 2 * $sram_pair_gap) / 4}]
 set x [expr {$core_margin_x}]
