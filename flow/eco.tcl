@@ -2,7 +2,9 @@ source $::env(FLOW_DIR)/$::env(DESIGN).tcl
 source $::env(FLOW_DIR)/platform.tcl
 set_thread_count $::env(THREADS)
 set ::clock_tree_built 1
-set ::scan_enable_free 1
+# At the top scan_en is held at 0 here, as sign-off holds it in the functional mode, so that the shift view below can
+# time it with the shift constraints' input delay, which OpenSTA cannot set over a delay with a reference pin.
+set ::scan_enable_free [expr {$::env(DESIGN) ne "afton_agc"}]
 set start [clock seconds]
 load_checkpoint route {slow fast}
 set block [ord::get_db_block]
@@ -42,8 +44,9 @@ proc report_slack {label file} {
 # the chain (-0.004 ns at slow) was not seen by the global-route estimates, which read +0.214 ns there.
 read_spef $::env(BUILD_DIR)/route.spef
 # This extraction reads setup about 0.2 ns better than sign-off's (+0.479 against +0.278 ns on the chain), so setup
-# keeps the margin of global routing.
-set eco_setup_margin [expr {$setup_margin + 0.25}]
+# keeps the margin of global routing. At the top it read the register block's table path 0.365 ns better (+0.318
+# against -0.047 ns), so the top keeps 0.40 ns.
+set eco_setup_margin [expr {$setup_margin + ($::env(DESIGN) eq "afton_agc" ? 0.40 : 0.25)}]
 set eco_hold_margin $hold_margin
 puts "parasitics: extracted from the routed database"
 set electrical [report_slack "before the ECO" $reports/eco_before_checks.txt]
@@ -56,18 +59,35 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew 
 # with scan_mode held at 1 and no port delays, so that only register paths count, and the functional constraints are
 # then read again. The top's first build from a clean checkout missed hold in shift by 0.031 ns at slow, from
 # smp_reset_state_reg to the APB slave's reset synchronizer. A design without scan_mode has no such crossings.
+# scan_en gets the shift constraints' input delay, because in shift it reaches the pclk registers' scan enables
+# under scan_clk too: base layout 2's first top missed hold there by 0.016 ns at fast (u_acknowledge_sync).
 proc shift_crossings_begin {} {
   set_case_analysis 1 [get_ports scan_mode]
-  create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
-  set_propagated_clock [get_clocks scan_clk]
-  set_clock_uncertainty -setup 0.22 [get_clocks scan_clk]
-  set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+  if {[llength [get_clocks -quiet scan_clk]] == 0} {
+    create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+    set_propagated_clock [get_clocks scan_clk]
+    set_clock_uncertainty -setup 0.22 [get_clocks scan_clk]
+    set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+  }
   unset_input_delay [all_inputs]
   unset_output_delay [all_outputs]
+  if {!$::scan_enable_free} {
+    unset_case_analysis [get_ports scan_en]
+    if {![info exists ::scan_enable_shift_delay]} {
+      set shift_clock [at_mean_arrival scan_clk]
+      set_input_delay {*}$shift_clock -max 10.0 [get_ports scan_en]
+      set_input_delay {*}$shift_clock -min 0.0 [get_ports scan_en]
+      set ::scan_enable_shift_delay 1
+    }
+  }
 }
 
+# scan_clk stays defined once scan_en has a delay against it, because OpenSTA cannot remove a delay with a reference
+# pin and fails on one whose clock is gone. With scan_mode at 0 the clock reaches no register.
 proc shift_crossings_end {} {
-  delete_clock [get_clocks scan_clk]
+  if {$::scan_enable_free} {
+    delete_clock [get_clocks scan_clk]
+  }
   read_constraints
 }
 
