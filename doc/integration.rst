@@ -113,33 +113,39 @@ unparsed report row and with an unparsed line in an arc.
 Results on the release build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We ran ``make handoff`` on the clean-checkout build of ``98f2615``
-(``runs/closing.rst``), and all 19 checks passed:
+We ran ``make handoff`` on the release 1.4 build (``runs/base_1_4.rst``),
+and all 23 checks passed:
 
 - The abstract has 585 signal pins, each on its edge and in its order, supply
   pins VDD and VSS on TopMetal1, and nothing on TopVia2 or TopMetal2.
 - All 12 standalone files (two levels, two modes, three corners) give the
-  sourced files' port slack within 0.1 ps.
-- Without derates and input drivers the Liberty gives the layout's port slack
-  within 2.3 ps at all three corners.
+  committed files' port slack within 0.1 ps.
+- Without derates and input drivers the Liberty gives the layout's slack at
+  every port within 3.3 ps at all three corners.
 - With derates and drivers the Liberty is optimistic at the inputs by up to
-  0.50 ns of setup and 0.32 ns of hold at slow (``apb_*``), and within 21 ps at
-  the outputs.
+  0.48 ns of setup and 0.37 ns of hold at slow (``apb_psel``). At the outputs
+  it differs from the layout by at most 22.2 ps.
+- The clock tree path arcs of ``clk_smp`` and ``pclk`` equal the trunk
+  report's figures to the last digit (0.1 ps) at every corner, and the trunk
+  report passes on the hand-off's own extraction.
+
+The views committed in ``views/`` are byte for byte those of this hand-off.
 
 The worst port slack per budget, from the layout with the committed
-constraints and from the Liberty with the standalone ones, in ns:
+constraints and from the Liberty with the standalone ones, in ns
+(``checks/budgets_<c>.txt``):
 
 ====================  ==========  ================  ================  ================  ================
 Ports                 Budget      Setup slow        Hold slow         Setup fast        Hold fast
                                   layout / model    layout / model    layout / model    layout / model
 ====================  ==========  ================  ================  ================  ================
-``adc*``              0.4 / 3.3   2.746 / 2.856     0.442 / 0.561     3.403 / 3.450     0.336 / 0.388
-``bb*``               3.7         2.555 / 2.573     0.451 / 0.434     3.004 / 3.010     0.191 / 0.186
-``agc*``              2.9         3.013 / 3.032     0.404 / 0.388     3.723 / 3.729     0.141 / 0.136
-``apb_*`` inputs      0 / 8.0     5.879 / 6.381     1.200 / 1.524     9.476 / 9.672     0.449 / 0.583
-``apb_*`` outputs     8.0         10.690 / 10.711   0.587 / 0.569     11.371 / 11.379   0.196 / 0.191
-``scan_in*``          0 / 1.0     3.058 / 3.257     0.302 / 0.491     4.892 / 4.978     0.090 / 0.160
-``scan_out*``         1.0         2.877 / 2.895     0.869 / 0.851     4.692 / 4.698     0.296 / 0.291
+``adc*``              0.4 / 3.3   2.780 / 2.884     0.477 / 0.593     3.440 / 3.486     0.340 / 0.389
+``bb*``               3.7         2.537 / 2.555     0.408 / 0.392     2.985 / 2.991     0.190 / 0.185
+``agc*``              2.9         3.003 / 3.022     0.327 / 0.311     3.705 / 3.711     0.123 / 0.118
+``apb_*`` inputs      0 / 8.0     5.976 / 6.460     1.207 / 1.528     9.527 / 9.720     0.444 / 0.578
+``apb_*`` outputs     8.0         10.747 / 10.768   0.565 / 0.547     11.388 / 11.396   0.194 / 0.188
+``scan_in*``          0 / 1.0     2.577 / 2.758     0.356 / 0.541     4.797 / 4.872     0.096 / 0.178
+``scan_out*``         1.0         2.810 / 2.829     0.731 / 0.714     4.578 / 4.585     0.247 / 0.244
 ====================  ==========  ================  ================  ================  ================
 
 Notes on the views
@@ -204,30 +210,29 @@ The views are handed over from the best routed database. The block counts as
 signed off only when one sign-off run passes at every level, and until then
 its open items are handed over with it.
 
-Clock figures on the release 1.2 layout
+Clock figures on the release 1.4 layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We ran the hand-off with these scripts on the release 1.2 layout, rebuilt
-from ``8fef96d``. Its block LEF, pin order and trunk tables came out equal to
-the committed views, and all 23 checks passed. The top's standalone files take
-these reference registers (clock pin ``CLK`` of each):
+The top's standalone files of release 1.4 take these reference registers
+(clock pin ``CLK`` of each), as ``checks/summary.txt`` lists them:
 
-=============  ===================================================  ==========================
+=============  ===================================================  ===============================
 Corner         ``clk_smp`` (func)                                   ``pclk`` (func)
-=============  ===================================================  ==========================
-slow           ``u_reference_bank.g_harmonic[1].g_lane[2]``         ``request_address[12]_reg``
+=============  ===================================================  ===============================
+slow           ``u_reference_bank.g_harmonic[0].g_lane[2]``         ``request_write_data[29]_reg``
                ``.u_rotator.theta[7]_reg``
-typ            ``response_data[28]_reg``                            ``request_address[12]_reg``
-fast           ``access_write_reg``                                 ``request_address[12]_reg``
-=============  ===================================================  ==========================
+typ            ``u_register_block.table_data_low[27]_reg``          ``request_write_data[29]_reg``
+fast           ``threshold_low[2]_reg``                             ``request_write_data[29]_reg``
+=============  ===================================================  ===============================
 
-In shift, ``scan_clk`` is referred to ``access_read_data[19]_reg`` at slow,
-``g_band[3].u_band.clip_reg`` at typ and ``g_band[2].u_band.reset_n_reg`` at
-fast. Against release 1.2's views only ``pclk`` at typ moved. The committed
-constraints take the spare flop ``spare_west_00_sdfrbpq_1_1`` there, 3.6 ps
-later than ``request_address[12]_reg``. A later metal revision can move the
-mean arrival and so the choice, and its hand-off summary names the registers
-it took.
+In shift, ``scan_clk`` is referred to
+``u_reference_bank.g_harmonic[0].g_lane[2].u_rotator.cosine[2]_reg`` at slow,
+``access_read_data[12]_reg`` at typ and ``access_read_data[31]_reg`` at fast.
+Every one of these registers differs from release 1.3's. The committed
+constraints take the spare flop ``spare_center_00_sdfrbpq_1_0`` at fast in
+shift, 0.1 ps later than ``access_read_data[31]_reg``. A later metal revision
+can move the mean arrival and so the choice, and its hand-off summary names
+the registers it took.
 
 The clock tree path arcs written on that layout, in ns, against
 ``write_timing_model``'s own:
@@ -236,16 +241,17 @@ The clock tree path arcs written on that layout, in ns, against
 Corner  ``clk_smp`` min rise    ``clk_smp`` max rise    ``pclk`` min rise       ``pclk`` max rise
         written / own           written / own           written / own           written / own
 ======  ======================  ======================  ======================  ======================
-slow    3.3258 / 1.82173        3.7833 / 3.68004        5.0014 / 5.00144        5.1416 / 5.14155
-typ     2.0786 / 2.07859        2.4321 / 1.17994        3.0767 / 3.07665        3.1634 / 3.16342
-fast    1.3961 / 1.40903        1.6747 / 0.80633        2.0534 / 2.05343        2.1107 / 2.11071
+slow    3.1479 / 1.95981        3.6301 / 1.87868        4.9321 / 4.93214        5.0545 / 5.05446
+typ     1.9780 / 1.23946        2.3372 / 1.19963        3.0378 / 3.03782        3.1154 / 3.11544
+fast    1.3252 / 1.34290        1.6186 / 0.82038        2.0321 / 2.03205        2.0860 / 2.08603
 ======  ======================  ======================  ======================  ======================
 
 ``pclk`` reaches only top registers, and there ``write_timing_model``'s arcs
 equal the report's figures within 0.05 ps at every corner and edge, so both
 are read under the same conditions. The ``clk_smp`` arcs differ where the
 earliest or the latest sink lies inside a chain, which the tool sees only as
-the chain's clock pin.
+the chain's clock pin. At all three corners the tool's own least ``clk_smp``
+rise arc lies above its greatest.
 
 Placement
 ---------
@@ -275,13 +281,13 @@ Clock            Frequency   Pin                               Use
 
 The insertion delay of ``clk_smp`` is at most 5.1 ns at the slow corner to
 every flop and SRAM, and the trunk report gives the measured figure per tap.
-In the release 1.3 trunk report that is handed off (``views/trunk``, from
-``make trunk-report`` on the release build, ``runs/metal_1_3.rst``) it is
-3.515 to 3.995 ns at slow (mean 3.724 ns) and 1.474 to 1.766 ns at fast, with
-a skew of 0.480 and 0.292 ns over the top and all four chains. ``pclk``
-reaches its registers at 5.276 to 5.422 ns at slow, and the worst regional
-gate enable slack is +4.116 ns of setup (canceller gate 3, slow) and +0.829 ns
-of hold (fast).
+In the release 1.4 trunk report that is handed off (``views/trunk``, from
+``make trunk-report`` on the release build, ``runs/base_1_4.rst``) it is
+3.328 to 3.834 ns at slow (mean 3.550 ns) and 1.400 to 1.707 ns at fast, with
+a skew of 0.506 and 0.307 ns over the top and all four chains. ``pclk``
+reaches its registers at 5.205 to 5.332 ns at slow, and the worst regional
+gate enable slack is +4.387 ns of setup (canceller gate 1, slow) and +0.779 ns
+of hold (reference gate, fast).
 The chip must match this insertion in the ADC and baseband clock trees. The
 block's port budgets then count from ``clk_smp`` at its own flops, and they
 hold across the boundary without further margin. The constraints assume a
@@ -348,34 +354,125 @@ setup and hold at every scan flop and gate. The chains are listed in
 ``doc/interface.rst``, and their lengths come from the stitched netlist. Only the functional and shift modes are timed. A capture
 cycle on ``scan_clk`` is not one of the signed-off modes.
 
-Release 1.1
+Release 1.4
 -----------
 
-Release 1.1 is release 1.0 with the gain freeze (``AGC_HOLDOFF.FREEZE``)
-patched into the top's routed database as an all-layer ECO
-(``eco/gain_freeze/README.rst``). The released base has no spare cells, so a
-metal-only change was not possible: the patch adds cells on every layer. The
-chain partitions are untouched, so their views (LEF, Liberty, GDS, netlist)
-are those of release 1.0, and the top places them where it did.
-``make handoff-eco`` writes the 1.1 views into
-``build/handoff_gain_freeze/handoff`` and compares the top's block LEF and
-standalone constraints with release 1.0's (``make handoff``).
+Release 1.4 is a new full-mask base, base layout 2, built from scratch from
+release 1.3's RTL (``runs/base_1_4.rst``). In base layout 1 the back-to-back
+histogram SRAM banks of the chain abut, and the NWell and Metal2 of the two
+SRAMs break the kit's NW.b and M2.b on both seams of every chain. No metal
+change can move an SRAM, so in base layout 2 the banks stand 2.10 um apart.
+The function is release 1.3's. For the chip team it changes:
+
+- ``ID`` reads 0x41470202: base layout 2 in ``ID[11:8]``, ``REVISION`` 0 and
+  two harmonics (``doc/interface.rst``, Register fields).
+- Every mask is new, so the release 1.3 mask list no longer applies, and
+  ``views/`` holds no mask list for release 1.4.
+- The outline, pins, pin order and supply grid are those of release 1.3. The
+  2.10 um gap between the banks lies inside the chain and is not seen at the
+  block's boundary.
+
+Synthesis of base layout 2 folds the constant bits of ``ID`` into the
+read-back logic. A metal revision of this base therefore changes ``REVISION``
+with spare read-back MUX2, as release 1.3 did, and not by moving tie
+connections. Every spare of base layout 2 is free (``doc/plan.rst``, Spare
+cells).
+
+``flow/handoff/compare_views.py`` compared the 1.4 views with release 1.3's:
 
 =========================  ==================================================
-View of the top            Release 1.1 against 1.0
+View of the top            Release 1.4 against 1.3
 =========================  ==================================================
-GDS, netlists, SPEF        changed by the patch
-block LEF                  equal to 1.0's
-standalone constraints     the clock arrival lines only (6 to 12 a file): the
-                           register nearest the mean ``clk_smp`` arrival is
-                           another one, 10.7 ps earlier at slow
-Liberty of the block       rewritten from the patched database; its checks
-                           against the layout pass (19 of 19 hand-off checks)
-pins, pin order, outline   unchanged (sign-off ``frozen``)
-scan chain 8               one flop longer: ``freeze_reg`` follows
-                           ``holdoff[15]_reg``
-``ID``                     unchanged; software finds 1.1 by reading back
-                           ``FREEZE``
+GDS, netlists, SPEF        a new layout at both levels, with every mask new
+block LEF                  1.3's pins, geometry and obstructions. The partial
+                           metal figures of 93 inputs changed, and the gate
+                           area of ``scan_en`` is 0.1092 um2 (0.3146 in
+                           1.3). ``scan_out[8]`` and ``scan_out[9]`` stand
+                           elsewhere in the file.
+pin orders                 equal to 1.3's
+standalone constraints     the clock arrival lines and reference registers
+                           only. The late arrival of ``clk_smp`` at slow
+                           went from 3.6803 to 3.5073 ns, of ``pclk`` from
+                           5.3348 to 5.2562 ns, and of ``scan_clk`` in shift
+                           from 5.4408 to 5.2184 ns. Every reference register
+                           is another one.
+Liberty of the block       rewritten, with an area of 4,949,509.5 um2
+                           (4,984,300.5 in 1.3). At slow 2,266 tables changed
+                           on 580 pins, the largest the ``pclk`` setup
+                           constraint of ``apb_paddr[9]`` (fall, +0.705 ns).
+                           The ``clk_smp`` rise arcs at slow are 3.1479 and
+                           3.6301 ns (3.3258 and 3.7834). Its checks against
+                           the layout pass (23 of 23 hand-off checks).
+trunk report               the same groups. ``clk_smp`` reaches its sinks at
+                           3.328 to 3.834 ns at slow (3.515 to 3.995 ns in
+                           1.3) with a skew of 0.506 ns (0.480), 89.9% gated
+                           as before. Each canceller tap has 1,464 flops
+                           behind it (1,466), and 191 of the 8,828 flops are
+                           spares (199 of 8,836).
+mask lists                 only in 1.3's views
+=========================  ==================================================
+
+Release 1.3
+-----------
+
+Release 1.3 is a metal revision of release 1.2: the same cells in the same
+places at both levels, with new wires and vias on Metal1 to Metal5 and Via1
+to Via4 only (``runs/metal_1_3.rst``). For the chip team it changes:
+
+- ``ID`` reads 0x41471102. ``REVISION`` (``ID[15:12]``) is 1, and later metal
+  revisions of this base raise it by moving tie connections
+  (``doc/interface.rst``, Register fields).
+- A window exponent written while a chain runs is held until the next start
+  of any chain, so software that changed it only while the chains were idle
+  sees no difference (``doc/interface.rst``, Window exponent hold).
+- The masks: the mask order against release 1.2 is the mask list below.
+  TopVia1 and TopMetal1, which carry the supply grid and the chains' supply
+  pins, are unchanged, and so are the outline, pins, pin order and grid.
+
+The mask list is written by ``make mask-list`` from the GDS of both releases,
+the top's with its chains merged. Shapes are counted per layer, each shape
+once:
+
+=============  ==============  ==============
+Layer          Chain: added,   Top with its
+               removed         chains: added,
+                               removed
+=============  ==============  ==============
+Metal1         49, 24          62, 33
+Via1           42, 24          55, 33
+Metal2         361, 327        498, 445
+Via2           118, 108        164, 141
+Metal3         321, 232        443, 306
+Via3           65, 19          89, 27
+Metal4         206, 41         270, 62
+Via4           63, 7           80, 13
+Metal5         107, 13         135, 26
+=============  ==============  ==============
+
+The views changed as follows against release 1.2's (``views/``):
+
+=========================  ==================================================
+View of the top            Release 1.3 against 1.2
+=========================  ==================================================
+GDS, netlists, SPEF        rebuilt from the changed layouts
+block LEF                  the same pins, geometry, obstructions and antenna
+                           figures; two pins stand elsewhere in the file,
+                           because the database was read back from DEF
+pin orders                 equal to 1.2's
+standalone constraints     the reference register is now the functional
+                           register nearest the mean arrival and is named in
+                           each file; at typical ``pclk`` it moved from
+                           ``spare_west_00_sdfrbpq_1_1`` to
+                           ``request_address[12]_reg`` (3.6 ps later), and
+                           the other arrivals moved by at most 0.1 ps
+Liberty of the block       the ``clk_smp`` and ``pclk`` clock tree path arcs
+                           are written from the trunk report at each corner
+                           (``clk_smp`` rise at fast 1.396 to 1.675 ns, where
+                           1.2 gave 1.409 above 0.806); the other arcs moved
+                           with the new wires
+trunk report               the same groups; a few figures moved by 1 ps; the
+                           new ``ideal_<corner>.csv`` holds the insertion
+                           that the Liberty's arcs carry
 =========================  ==================================================
 
 Release 1.2
@@ -459,65 +556,32 @@ antenna`` again: sign-off's antenna deck counts a diode joined on any layer
 and does not see a gate whose lower metal reaches its driver only through a
 higher layer (``runs/antenna.rst``).
 
-Release 1.3
+Release 1.1
 -----------
 
-Release 1.3 is a metal revision of release 1.2: the same cells in the same
-places at both levels, with new wires and vias on Metal1 to Metal5 and Via1
-to Via4 only (``runs/metal_1_3.rst``). For the chip team it changes:
-
-- ``ID`` reads 0x41471102. ``REVISION`` (``ID[15:12]``) is 1, and later metal
-  revisions of this base raise it by moving tie connections
-  (``doc/interface.rst``, Register fields).
-- A window exponent written while a chain runs is held until the next start
-  of any chain, so software that changed it only while the chains were idle
-  sees no difference (``doc/interface.rst``, Window exponent hold).
-- The masks: the mask order against release 1.2 is the mask list below.
-  TopVia1 and TopMetal1, which carry the supply grid and the chains' supply
-  pins, are unchanged, and so are the outline, pins, pin order and grid.
-
-The mask list is written by ``make mask-list`` from the GDS of both releases,
-the top's with its chains merged. Shapes are counted per layer, each shape
-once:
-
-=============  ==============  ==============
-Layer          Chain: added,   Top with its
-               removed         chains: added,
-                               removed
-=============  ==============  ==============
-Metal1         49, 24          62, 33
-Via1           42, 24          55, 33
-Metal2         361, 327        498, 445
-Via2           118, 108        164, 141
-Metal3         321, 232        443, 306
-Via3           65, 19          89, 27
-Metal4         206, 41         270, 62
-Via4           63, 7           80, 13
-Metal5         107, 13         135, 26
-=============  ==============  ==============
-
-The views changed as follows against release 1.2's (``views/``):
+Release 1.1 is release 1.0 with the gain freeze (``AGC_HOLDOFF.FREEZE``)
+patched into the top's routed database as an all-layer ECO
+(``eco/gain_freeze/README.rst``). The released base has no spare cells, so a
+metal-only change was not possible: the patch adds cells on every layer. The
+chain partitions are untouched, so their views (LEF, Liberty, GDS, netlist)
+are those of release 1.0, and the top places them where it did.
+``make handoff-eco`` writes the 1.1 views into
+``build/handoff_gain_freeze/handoff`` and compares the top's block LEF and
+standalone constraints with release 1.0's (``make handoff``).
 
 =========================  ==================================================
-View of the top            Release 1.3 against 1.2
+View of the top            Release 1.1 against 1.0
 =========================  ==================================================
-GDS, netlists, SPEF        rebuilt from the changed layouts
-block LEF                  the same pins, geometry, obstructions and antenna
-                           figures; two pins stand elsewhere in the file,
-                           because the database was read back from DEF
-pin orders                 equal to 1.2's
-standalone constraints     the reference register is now the functional
-                           register nearest the mean arrival and is named in
-                           each file; at typical ``pclk`` it moved from
-                           ``spare_west_00_sdfrbpq_1_1`` to
-                           ``request_address[12]_reg`` (3.6 ps later), and
-                           the other arrivals moved by at most 0.1 ps
-Liberty of the block       the ``clk_smp`` and ``pclk`` clock tree path arcs
-                           are written from the trunk report at each corner
-                           (``clk_smp`` rise at fast 1.396 to 1.675 ns, where
-                           1.2 gave 1.409 above 0.806); the other arcs moved
-                           with the new wires
-trunk report               the same groups; a few figures moved by 1 ps; the
-                           new ``ideal_<corner>.csv`` holds the insertion
-                           that the Liberty's arcs carry
+GDS, netlists, SPEF        changed by the patch
+block LEF                  equal to 1.0's
+standalone constraints     the clock arrival lines only (6 to 12 a file): the
+                           register nearest the mean ``clk_smp`` arrival is
+                           another one, 10.7 ps earlier at slow
+Liberty of the block       rewritten from the patched database; its checks
+                           against the layout pass (19 of 19 hand-off checks)
+pins, pin order, outline   unchanged (sign-off ``frozen``)
+scan chain 8               one flop longer: ``freeze_reg`` follows
+                           ``holdoff[15]_reg``
+``ID``                     unchanged; software finds 1.1 by reading back
+                           ``FREEZE``
 =========================  ==================================================
