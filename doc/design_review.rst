@@ -1165,6 +1165,65 @@ column says what was done.
      - read
 
 
+Base layout 2 review (release 1.4)
+----------------------------------
+
+Release 1.4 spaces the back-to-back histogram banks and numbers the new base
+in ``ID`` (``runs/base_1_4.rst``). The plan with a gap of 0.84 um was
+reviewed as the earlier plans were. The review placed two kit banks 0.84 um
+apart from the kit's GDS and ran both kit decks flat on the seam: no marker,
+and NW.b and M2.b with the banks abutted. It found no fault in the
+Metal5 straps over the SRAM supply pins, the halos and keep-outs, the pin
+tracks or the floorplan check. The gap became 2.10 um afterwards, for
+sign-off's NW.b1 (trial L2), and that change was not reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The interface said that each ``REVISION`` bit is taken from a tie
+       connection. In a layout synthesized from this RTL the constant bits of
+       ``ID`` are folded into the read-back logic, so no cell or net carries
+       them, and a revision to 0x41471202 needs new gates on bit 12's path,
+       as release 1.3 did with spare MUX2.
+     - moderate
+     - The interface now says that a metal revision of base layout 2 changes
+       ``REVISION`` with spare read-back MUX2. No tie cells were added to
+       the RTL; the README lists this as open.
+     - read; the bench's ``apb`` run reads 0x41470202
+   * - N2
+     - "Releases 1.0 to 1.3 are on base layout 1" is false: releases 1.0,
+       1.1 and 1.2 are three full-mask layouts, all reading 1 in
+       ``ID[11:8]``.
+     - minor
+     - The interface says that the numbering starts with release 1.3, whose
+       base is release 1.2's layout, and that 1.0 to 1.2 all read 1.
+     - read
+   * - N3
+     - The plan's column figures (740 um of column, 48, 96 and 48 um of
+       channels, 570 um of logic) left out the gaps and did not match the
+       build (835.38 um of core, 71.82, 141.02 and 72.98 um of channels at
+       0.84 um, 664 um of logic).
+     - minor
+     - The plan gives the built figures, now for the 2.10 um gap (71.82,
+       139.76 and 71.72 um).
+     - the floorplan stage's log
+   * - N4
+     - The README still gave ``ID`` as 0x41471102 and ``make signoff`` as the
+       metal revision build, ``doc/integration.rst`` promised tie-only
+       revisions of this base, and ``signoff/pending`` cited a record that
+       did not exist.
+     - minor
+     - The README, the integration notes and the record of release 1.4 are
+       written for the new base.
+     - read
+
 Results
 -------
 

@@ -1,6 +1,88 @@
 Afton-AGC releases
 ==================
 
+Release 1.4
+-----------
+
+Release 1.4 of ``afton_agc`` is the commit tagged ``v1.4``. It is a new
+full-mask base, base layout 2, built from scratch from release 1.3's RTL
+with ``ID`` changed to base layout 2 and ``REVISION`` 0 (0x41470202). The
+back-to-back histogram banks of each chain stand 2.10 um apart, where base
+layout 1 abutted them and broke the kit's NW.b and M2.b on both seams.
+``runs/base_1_4.rst`` records the fault, the trials, the build and the
+figures. Its design and flow are those of ``797fcf0``.
+
+Sign-off of 1.4
+~~~~~~~~~~~~~~~
+
+One ``make signoff SIGNOFF_ARGS=--record`` of ``aef02d0``, whose design and
+flow are those of ``797fcf0``, ran at ``THREADS=6`` in the build folder in
+which the trials had built each stage, every stage up to date by its stamp.
+No clean-checkout run of release 1.4 was made. Both sign-off runs passed;
+two own checks failed, so release 1.4 is not signed off.
+
+==============  ====================  ==============
+Level           ``make signoff``      Checks passed
+==============  ====================  ==============
+afton_chain     SIGNOFF PASS          28
+afton_agc       SIGNOFF PASS          30
+==============  ====================  ==============
+
+The chain's ``drc`` runs the main and the extra rules. ``frozen``,
+``goals`` of the metal revision and the mask list are release 1.3's and
+build at its commit. ``runs/signoff.csv`` was written anew by that run.
+
+Own checks of 1.4
+~~~~~~~~~~~~~~~~~
+
+=========================  ======  =================================================
+Check                      Result  Figures
+=========================  ======  =================================================
+``macro-drc``              PASS    the kit's main and extra decks on windows of
+                                   10 um around every SRAM at both levels, no
+                                   marker; release 1.3 gave NW.b 8 and M2.b 1,044
+                                   in the chain
+``flat-timing``            PASS    setup +0.081 ns, hold +0.052 ns (fast), ``pclk``
+                                   skew 0.127 ns at slow
+``trunk-report``           PASS    ``clk_smp`` insertion 3.328 to 3.834 ns at slow,
+                                   skew 0.506 and 0.307 ns, 89.9% gated
+``clock-slew``             FAIL    0.504 ns at slow against 0.500 ns at
+                                   ``clkbuf_leaf_49_clk_histogram_regs/A``, 3 pins
+                                   in the chain and 12 at the top
+``scan-shift``             PASS    all ten chains shift end to end (8,726 flops);
+                                   193 spare flops on no chain
+``four-state``             PASS    ``ID`` reads 0x41470202; no control output
+                                   unknown after reset
+``topmetal2``              PASS    no TopMetal2 shape
+``utilization``            FAIL    busiest band cut 421 nets, 60.8% of the tracks,
+                                   against 60%
+``extra-drc``              PASS    6 windows, 272 rules, no marker, 49 to 56
+                                   minutes a window
+``antenna``                PASS    no gate over a limit in either layout
+``spare-check``            PASS    no spare used; chain 2.24%, top 3.68% with ties;
+                                   reach 145.6 / 145.5 um and 179.9 / 165.7 um
+=========================  ======  =================================================
+
+Hand-off views of 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` wrote the 1.4 views, and all 23 hand-off checks passed. The
+block LEF has 1.3's pins, geometry and obstructions, the pin order is 1.3's,
+and the Liberty, standalone constraints and trunk report follow the new
+layout (``doc/integration.rst``).
+
+Still open in 1.4
+~~~~~~~~~~~~~~~~~
+
+- ``make clock-slew`` and ``make utilization`` fail (``signoff/pending``).
+- A clean-checkout ``make signoff`` of release 1.4 was not run.
+- ``macro_drc``: sign-off's DRC reads the kit's SRAMs as black boxes, and
+  ``make macro-drc`` stands in (``signoff/pending``, a ``tool:`` row).
+- The top's sign-off reads the kit's main DRC rules only; ``make
+  extra-drc`` runs the extra rules on the top in windows.
+- Review finding B1 of the spare plan, the held exponent after scan shift
+  (M5) and the 1.0 bench weaknesses stand.
+
 Release 1.3
 -----------
 
@@ -240,11 +322,13 @@ Releases by commit
 
 A fresh checkout holds no tags, so each release is found by its commit. Each
 builds from its own commit with ``make signoff``; the gain freeze ECO of 1.1
-builds only at 1.1's commit, whose Makefile includes it.
+builds only at 1.1's commit, and the metal revision of 1.3 only at 1.3's,
+whose Makefiles include them.
 
 =========  ===========  ===========================================
 Release    Tag          Commit
 =========  ===========  ===========================================
+1.4        ``v1.4``     ``797fcf0`` (design and flow)
 1.3        ``v1.3``     ``55d75db`` (design and flow)
 1.2        ``v1.2``     ``8fef96d`` (design and flow)
 1.1        ``v1.1``     ``52a91ca`` (design, flow and ECO of ``e2d4e7e``)

@@ -51,6 +51,11 @@ base 1.2, T9, top                      GDS              +0.265    0.00      +0.0
 metal 1.3, T3, chain                   metal ECO        +0.100    0.00      +0.060   --          1      --               ``metal_1_3.rst``
 metal 1.3, T4, chain                   metal ECO        +0.100    0.00      +0.060   --          0      --               ``metal_1_3.rst``
 metal 1.3, T6, top                     metal ECO        +0.235    0.00      +0.031   --          0      5,299,549 (die)  ``metal_1_3.rst``
+base 1.4, L1, chain (gap 0.84 um)      GDS              --        --        --       0           --     --               ``base_1_4.rst``
+base 1.4, L2, chain                    GDS              +0.127    0.00      +0.057   0           136    --               ``base_1_4.rst``
+base 1.4, L3, top (chain gap 2.10 um)  GDS              -0.047    -0.08     -0.016   0           --     5,299,549 (die)  ``base_1_4.rst``
+base 1.4, L3 and L4, chain             GDS              +0.283    0.00      +0.058   0           0      --               ``base_1_4.rst``
+base 1.4, L4, top                      GDS              +0.081    0.00      +0.040   0           0      5,299,549 (die)  ``base_1_4.rst``
 =====================================  ===============  ========  ========  =======  ==========  =====  ===============  ==========================
 
 The top's placement reads the chain's views, which were written from the
