@@ -14,6 +14,62 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# CLOCK NETS ACROSS THE SRAM COLUMN
+# The tree builder places and sizes its buffers by straight lines from driver to loads, through the SRAMs, and its
+# estimate does not see that the router must take such a net round the SRAM column or along its west edge, where
+# the wire is over a millimetre long. Every tree net whose pins span an SRAM by more than a cluster diameter in both
+# directions therefore gets the largest buffer as its driver, which keeps the slew at the far loads within the SDC's
+# clock-path limit (0.50 ns) at slow. This is done before the levelling below, so that it and every repair after it
+# see the new drivers. The log lists each net resized and the SRAM it spans.
+set clock_driver_cell sg13g2_buf_16
+proc net_box {net} {
+  set box {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {$box eq {}} {
+      set box [list $x $y $x $y]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    }
+  }
+  return $box
+}
+proc spans_macro {box limit} {
+  lassign $box x0 y0 x1 y1
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro [$inst getBBox]
+    set overlap_x [expr {min($x1, [$macro xMax]) - max($x0, [$macro xMin])}]
+    set overlap_y [expr {min($y1, [$macro yMax]) - max($y0, [$macro yMin])}]
+    if {$overlap_x > $limit && $overlap_y > $limit} {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+set resized 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {[lsearch -exact $clock_buffers $master] < 0} {
+    continue
+  }
+  set macro [spans_macro [net_box $net] [ord::microns_to_dbu $clock_cluster_diameter]]
+  if {$macro ne ""} {
+    replace_cell [[$driver getInst] getName] $clock_driver_cell
+    puts "[$net getName]: spans $macro, driver [[$driver getInst] getName] resized from $master to $clock_driver_cell"
+    incr resized
+  }
+}
+puts "clock tree drivers across an SRAM resized: $resized"
+detailed_placement
+
 # SRAM CLOCKS
 # The tree builder's delay buffers on the SRAMs' own tree stay, so that the SRAM clock pins arrive level with the
 # histogram registers: the block's clk_smp skew counts every flop and SRAM. The SRAM's write hold at slow (0.77 ns)
