@@ -37,12 +37,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
-# clk_smp at threshold_low[2]_reg/CLK, the functional register nearest its mean arrival
-set sample_clock_late 1.4731
-set sample_clock_early 1.3321
-# pclk at request_write_data[29]_reg/CLK, the functional register nearest its mean arrival
-set bus_clock_late 2.1625
-set bus_clock_early 1.9551
+# clk_smp at broadcast[8]_reg/CLK, the functional register nearest its mean arrival
+set sample_clock_late 1.5100
+set sample_clock_early 1.3655
+# pclk at apb_reset_n_reg/CLK, the functional register nearest its mean arrival
+set bus_clock_late 2.1675
+set bus_clock_early 1.9598
 
 # ADC samples
 set adc_ports [get_ports adc*]

@@ -37,12 +37,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
-# clk_smp at u_reference_bank.g_harmonic[0].g_lane[2].u_rotator.theta[7]_reg/CLK, the functional register nearest its mean arrival
-set sample_clock_late 3.5073
-set sample_clock_early 3.1730
+# clk_smp at g_sequencer[1].u_sequencer.state[0]_reg/CLK, the functional register nearest its mean arrival
+set sample_clock_late 3.5892
+set sample_clock_early 3.2472
 # pclk at request_write_data[29]_reg/CLK, the functional register nearest its mean arrival
-set bus_clock_late 5.2562
-set bus_clock_early 4.7544
+set bus_clock_late 5.2764
+set bus_clock_early 4.7729
 
 # ADC samples
 set adc_ports [get_ports adc*]

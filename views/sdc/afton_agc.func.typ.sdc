@@ -37,12 +37,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
-# clk_smp at u_register_block.table_data_low[27]_reg/CLK, the functional register nearest its mean arrival
-set sample_clock_late 2.1881
-set sample_clock_early 1.9784
-# pclk at request_write_data[29]_reg/CLK, the functional register nearest its mean arrival
-set bus_clock_late 3.2403
-set bus_clock_early 2.9292
+# clk_smp at u_register_block.table_data_high[5]_reg/CLK, the functional register nearest its mean arrival
+set sample_clock_late 2.2405
+set sample_clock_early 2.0258
+# pclk at request_address[8]_reg/CLK, the functional register nearest its mean arrival
+set bus_clock_late 3.2527
+set bus_clock_early 2.9406
 
 # ADC samples
 set adc_ports [get_ports adc*]

@@ -30,9 +30,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
-# scan_clk at access_read_data[31]_reg/CLK, the functional register nearest its mean arrival
-set shift_clock_late 2.1487
-set shift_clock_early 1.9434
+# scan_clk at g_band[3].u_band.mu[0]_reg/CLK, the functional register nearest its mean arrival
+set shift_clock_late 2.1938
+set shift_clock_early 1.9842
 
 # Scan chains
 set_input_delay -clock scan_clk -max [expr {10.0 + $shift_clock_late}] [get_ports scan_in*]

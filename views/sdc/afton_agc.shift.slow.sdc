@@ -30,9 +30,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
-# scan_clk at u_reference_bank.g_harmonic[0].g_lane[2].u_rotator.cosine[2]_reg/CLK, the functional register nearest its mean arrival
-set shift_clock_late 5.2184
-set shift_clock_early 4.7212
+# scan_clk at g_band[2].u_band.gain[4]_reg/CLK, the functional register nearest its mean arrival
+set shift_clock_late 5.3235
+set shift_clock_early 4.8163
 
 # Scan chains
 set_input_delay -clock scan_clk -max [expr {10.0 + $shift_clock_late}] [get_ports scan_in*]

@@ -30,9 +30,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
-# scan_clk at access_read_data[12]_reg/CLK, the functional register nearest its mean arrival
-set shift_clock_late 3.2282
-set shift_clock_early 2.9195
+# scan_clk at nco_step[26]_reg/CLK, the functional register nearest its mean arrival
+set shift_clock_late 3.2947
+set shift_clock_early 2.9797
 
 # Scan chains
 set_input_delay -clock scan_clk -max [expr {10.0 + $shift_clock_late}] [get_ports scan_in*]
