@@ -56,6 +56,9 @@ base 1.4, L2, chain                    GDS              +0.127    0.00      +0.0
 base 1.4, L3, top (chain gap 2.10 um)  GDS              -0.047    -0.08     -0.016   0           --     5,299,549 (die)  ``base_1_4.rst``
 base 1.4, L3 and L4, chain             GDS              +0.283    0.00      +0.058   0           0      --               ``base_1_4.rst``
 base 1.4, L4, top                      GDS              +0.081    0.00      +0.040   0           0      5,299,549 (die)  ``base_1_4.rst``
+clock tree S1, chain (ECO resize)      ECO              --        --        -0.107   --          --     --               ``clock_slew.rst``
+clock tree S2, chain                   GDS              +0.164    0.00      +0.054   0           0      --               ``clock_slew.rst``
+clock tree S2, top                     GDS              +0.085    0.00      +0.032   0           0      5,299,549 (die)  ``clock_slew.rst``
 =====================================  ===============  ========  ========  =======  ==========  =====  ===============  ==========================
 
 The top's placement reads the chain's views, which were written from the
@@ -71,4 +74,5 @@ above. Their DRC column counts the markers of the decks that finished, and one
 of the top's decks had not finished in either of its last two runs. Area there
 is the final stage's ``report_design_area``. The trial rows and the row with
 repair margins ran on copies of the flow edited in scratch, and are not flow
-runs.
+runs. The hold of the S1 row is the flow's own extraction after the ECO, not
+sign-off's.
