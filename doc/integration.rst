@@ -110,21 +110,23 @@ above its greatest (``tests/cases/handoff_*``). The same pins with their arcs
 written from the report must pass, and then fail without the report, with an
 unparsed report row and with an unparsed line in an arc.
 
-Results on the release build
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results on the build of commit 34cfb8e
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We ran ``make handoff`` on the release 1.4 build (``runs/base_1_4.rst``),
-and all 23 checks passed:
+We ran ``make handoff`` on the build of commit ``34cfb8e``
+(``runs/clock_slew.rst``), which is the release 1.4 design with the chain
+clock tree change. In that build the chain's clock tree drives its nets that
+span an SRAM with ``sg13g2_buf_16``. All 23 checks passed:
 
 - The abstract has 585 signal pins, each on its edge and in its order, supply
   pins VDD and VSS on TopMetal1, and nothing on TopVia2 or TopMetal2.
 - All 12 standalone files (two levels, two modes, three corners) give the
   committed files' port slack within 0.1 ps.
 - Without derates and input drivers the Liberty gives the layout's slack at
-  every port within 3.3 ps at all three corners.
+  every port within 2.9 ps at all three corners.
 - With derates and drivers the Liberty is optimistic at the inputs by up to
-  0.48 ns of setup and 0.37 ns of hold at slow (``apb_psel``). At the outputs
-  it differs from the layout by at most 22.2 ps.
+  0.48 ns of setup and 0.38 ns of hold at slow (``apb_psel``). At the outputs
+  it differs from the layout by at most 21.9 ps.
 - The clock tree path arcs of ``clk_smp`` and ``pclk`` equal the trunk
   report's figures to the last digit (0.1 ps) at every corner, and the trunk
   report passes on the hand-off's own extraction.
@@ -135,18 +137,18 @@ The worst port slack per budget, from the layout with the committed
 constraints and from the Liberty with the standalone ones, in ns
 (``checks/budgets_<c>.txt``):
 
-====================  ==========  ================  ================  ================  ================
-Ports                 Budget      Setup slow        Hold slow         Setup fast        Hold fast
-                                  layout / model    layout / model    layout / model    layout / model
-====================  ==========  ================  ================  ================  ================
-``adc*``              0.4 / 3.3   2.780 / 2.884     0.477 / 0.593     3.440 / 3.486     0.340 / 0.389
-``bb*``               3.7         2.537 / 2.555     0.408 / 0.392     2.985 / 2.991     0.190 / 0.185
-``agc*``              2.9         3.003 / 3.022     0.327 / 0.311     3.705 / 3.711     0.123 / 0.118
-``apb_*`` inputs      0 / 8.0     5.976 / 6.460     1.207 / 1.528     9.527 / 9.720     0.444 / 0.578
-``apb_*`` outputs     8.0         10.747 / 10.768   0.565 / 0.547     11.388 / 11.396   0.194 / 0.188
-``scan_in*``          0 / 1.0     2.577 / 2.758     0.356 / 0.541     4.797 / 4.872     0.096 / 0.178
-``scan_out*``         1.0         2.810 / 2.829     0.731 / 0.714     4.578 / 4.585     0.247 / 0.244
-====================  ==========  ================  ================  ================  ================
+====================  ==========  ==================  ==================  ==================  ==================
+Ports                 Budget      Setup slow          Hold slow           Setup fast          Hold fast
+                                  layout / model      layout / model      layout / model      layout / model
+====================  ==========  ==================  ==================  ==================  ==================
+``adc*``              0.4 / 3.3   2.8143 / 2.9270     0.4561 / 0.5765     3.4438 / 3.4925     0.3368 / 0.3886
+``bb*``               3.7         2.0333 / 2.0517     0.5101 / 0.4936     2.7809 / 2.7870     0.2243 / 0.2194
+``agc*``              2.9         2.9325 / 2.9511     0.4610 / 0.4445     3.6736 / 3.6797     0.1710 / 0.1661
+``apb_*`` inputs      0 / 8.0     5.9993 / 6.4834     1.6031 / 1.9454     9.5344 / 9.7270     0.6382 / 0.7807
+``apb_*`` outputs     8.0         10.7672 / 10.7885   0.5584 / 0.5402     11.3932 / 11.4011   0.1906 / 0.1854
+``scan_in*``          0 / 1.0     2.3078 / 2.5009     0.3378 / 0.5257     4.6446 / 4.7265     0.0922 / 0.1754
+``scan_out*``         1.0         2.4927 / 2.5116     0.7391 / 0.7212     4.4586 / 4.4650     0.2485 / 0.2442
+====================  ==========  ==================  ==================  ==================  ==================
 
 Notes on the views
 ~~~~~~~~~~~~~~~~~~
@@ -210,48 +212,46 @@ The views are handed over from the best routed database. The block counts as
 signed off only when one sign-off run passes at every level, and until then
 its open items are handed over with it.
 
-Clock figures on the release 1.4 layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock figures on the layout of commit 34cfb8e
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's standalone files of release 1.4 take these reference registers
-(clock pin ``CLK`` of each), as ``checks/summary.txt`` lists them:
+The top's standalone files of the build of commit ``34cfb8e``
+(``runs/clock_slew.rst``) take these reference registers (clock pin ``CLK``
+of each), as ``checks/summary.txt`` lists them:
 
 =============  ===================================================  ===============================
 Corner         ``clk_smp`` (func)                                   ``pclk`` (func)
 =============  ===================================================  ===============================
-slow           ``u_reference_bank.g_harmonic[0].g_lane[2]``         ``request_write_data[29]_reg``
-               ``.u_rotator.theta[7]_reg``
-typ            ``u_register_block.table_data_low[27]_reg``          ``request_write_data[29]_reg``
-fast           ``threshold_low[2]_reg``                             ``request_write_data[29]_reg``
+slow           ``g_sequencer[1].u_sequencer.state[0]_reg``          ``request_write_data[29]_reg``
+typ            ``u_register_block.table_data_high[5]_reg``          ``request_address[8]_reg``
+fast           ``broadcast[8]_reg``                                 ``apb_reset_n_reg``
 =============  ===================================================  ===============================
 
-In shift, ``scan_clk`` is referred to
-``u_reference_bank.g_harmonic[0].g_lane[2].u_rotator.cosine[2]_reg`` at slow,
-``access_read_data[12]_reg`` at typ and ``access_read_data[31]_reg`` at fast.
-Every one of these registers differs from release 1.3's. The committed
-constraints take the spare flop ``spare_center_00_sdfrbpq_1_0`` at fast in
-shift, 0.1 ps later than ``access_read_data[31]_reg``. A later metal revision
-can move the mean arrival and so the choice, and its hand-off summary names
-the registers it took.
+In shift, ``scan_clk`` is referred to ``g_band[2].u_band.gain[4]_reg`` at
+slow, ``nco_step[26]_reg`` at typ and ``g_band[3].u_band.mu[0]_reg`` at fast.
+The committed constraints take the same register as the standalone files for
+every clock, mode and corner, so the summary names no other one. A later
+metal revision can move the mean arrival and so the choice, and its hand-off
+summary names the registers it took.
 
 The clock tree path arcs written on that layout, in ns, against
-``write_timing_model``'s own:
+``write_timing_model``'s own (``build/handoff_work/liberty``):
 
 ======  ======================  ======================  ======================  ======================
 Corner  ``clk_smp`` min rise    ``clk_smp`` max rise    ``pclk`` min rise       ``pclk`` max rise
         written / own           written / own           written / own           written / own
 ======  ======================  ======================  ======================  ======================
-slow    3.1479 / 1.95981        3.6301 / 1.87868        4.9321 / 4.93214        5.0545 / 5.05446
-typ     1.9780 / 1.23946        2.3372 / 1.19963        3.0378 / 3.03782        3.1154 / 3.11544
-fast    1.3252 / 1.34290        1.6186 / 0.82038        2.0321 / 2.03205        2.0860 / 2.08603
+slow    3.2141 / 1.81079        3.6190 / 3.53850        4.9468 / 4.94678        5.0679 / 5.06786
+typ     2.0052 / 2.00522        2.3292 / 1.17802        3.0458 / 3.04582        3.1219 / 3.12187
+fast    1.3561 / 1.35613        1.6094 / 0.80585        2.0370 / 2.03697        2.0882 / 2.08824
 ======  ======================  ======================  ======================  ======================
 
 ``pclk`` reaches only top registers, and there ``write_timing_model``'s arcs
 equal the report's figures within 0.05 ps at every corner and edge, so both
 are read under the same conditions. The ``clk_smp`` arcs differ where the
 earliest or the latest sink lies inside a chain, which the tool sees only as
-the chain's clock pin. At all three corners the tool's own least ``clk_smp``
-rise arc lies above its greatest.
+the chain's clock pin. At the typ and fast corners the tool's own least
+``clk_smp`` rise arc lies above its greatest.
 
 Placement
 ---------
@@ -281,13 +281,13 @@ Clock            Frequency   Pin                               Use
 
 The insertion delay of ``clk_smp`` is at most 5.1 ns at the slow corner to
 every flop and SRAM, and the trunk report gives the measured figure per tap.
-In the release 1.4 trunk report that is handed off (``views/trunk``, from
-``make trunk-report`` on the release build, ``runs/base_1_4.rst``) it is
-3.328 to 3.834 ns at slow (mean 3.550 ns) and 1.400 to 1.707 ns at fast, with
-a skew of 0.506 and 0.307 ns over the top and all four chains. ``pclk``
-reaches its registers at 5.205 to 5.332 ns at slow, and the worst regional
-gate enable slack is +4.387 ns of setup (canceller gate 1, slow) and +0.779 ns
-of hold (reference gate, fast).
+In the trunk report that is handed off (``views/trunk``, from
+``make trunk-report`` on the build of commit ``34cfb8e``,
+``runs/clock_slew.rst``) it is 3.397 to 3.822 ns at slow (mean 3.662 ns) and
+1.432 to 1.697 ns at fast, with a skew of 0.425 and 0.265 ns over the top and
+all four chains. ``pclk`` reaches its registers at 5.220 to 5.346 ns at slow,
+and the worst regional gate enable slack is +4.162 ns of setup (canceller
+gate 1, slow) and +0.814 ns of hold (reference gate, fast).
 The chip must match this insertion in the ADC and baseband clock trees. The
 block's port budgets then count from ``clk_smp`` at its own flops, and they
 hold across the boundary without further margin. The constraints assume a
